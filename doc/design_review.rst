@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was checked before design work by working concrete cases through it. Each row gives a case that failed on the plan, its severity, the change that followed and the test or run that covers it. Rows 1 to 11 come from the first check of the plan and rows 12 to 15 from a second one. The fixes of rows 12 to 15 are specified in Interface and behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 37 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With a 16-NUC core and a 64-NUC enhanced layer, a block of 4,050 cells gives 24,300 LLRs, or 3,037.5 beats. With beats packed across blocks, the last four LLRs waited for the next block's first cancelled cell, some 63,000 cycles later at the channel's peak rate, and were lost if the channel stopped. QPSK over 16-NUC (1,012.5 beats) failed alike.
+     - serious
+     - A beat carries whole cells only, and the last beat of a block leaves with the block's last cell with its unused lanes zero.
+     - the partition bench's latency run on the last cell of a 16-NUC block, and the modulation pair runs of both benches
+   * - 2
+     - With dense packing a 64-NUC cell waited for the next cell's LLRs, which put the enhanced latency at 18 cycles on 4 units, 22 on 3 and 26 on 2, outside the limit for part of the accepted range.
+     - serious
+     - Whole-cell beats remove the wait. The budget is 14 cycles on 4 units and 18 on 2.
+     - ``enh_latency_cycles`` in the partition bench's latency run
+   * - 3
+     - Both reorder slots held codewords of channels 0 and 1 while the decoder, unable to return channel 2 with ``dec_ready`` low, stopped taking LLRs. Channel 0's core packer filled, a core cell in the shared engine could not leave, enhanced work stopped and the slots were not freed.
+     - serious
+     - A layer's cell is issued only when its packer has room. The decoder must take LLRs without waiting on ``dec_ready``, as the integration notes state.
+     - the stall runs of both benches, with LLR readies and ``dec_valid`` held low for long stretches
+   * - 4
+     - A change from 16-NUC at one gain to QPSK at another, with up to four blocks waiting for decode, arrived word by word in the live configuration. The core demapper mixed settings, and the cancel unit and the reorder used the new ones on blocks demapped with the old.
+     - serious
+     - Two banks in the partition and in the reorder's group order table, a switch at a block's first cell, a bank bit carried by each block and returned as ``core_llr_bank``, and an apply that waits while its bank is in use.
+     - the apply runs of both benches, with new modulations and gains while blocks are in flight
+   * - 5
+     - With toggle handshakes reset separately, a fabric reset after a completed apply made request and acknowledge differ and copied reset values into a running partition. A fabric reset during a copy fed reset or metastable words to the configuration.
+     - serious
+     - A four-phase level handshake that is idle when both sides are low, which is their reset state. Copies go to the idle bank, and staging writes get ERROR while an apply is busy. Row 13 tightens the test for a complete copy.
+     - the top bench's core reset and fabric reset runs during an apply
+   * - 6
+     - A core reset in mid-codeword, with the decoder and the time deinterleavers running on, left the decoder holding part of a codeword while the block restarted at beat 0. Stale codewords then cancelled the wrong blocks or held a reorder slot indefinitely.
+     - serious
+     - ``core_rst_n`` resets the whole core domain, the neighbours included, as the integration notes state. The reorder drops a codeword whose channel has no block waiting for it.
+     - the top bench's core reset run in mid-traffic, with the decoder model reset by ``core_rst_n`` and an access in the first cycle after
+   * - 7
+     - With a 4.0 ns mean insertion, a 0.5 ns spread and branches shared only at the root, 5% OCV gave 4.25 x 1.05 - 3.75 x 0.95 = 0.90 ns of skew against the 0.7 ns limit.
+     - serious
+     - Delay goes into a shared root segment ahead of the first split. The unshared part is at most 2.7 ns and the spread 0.35 ns, which gives 0.62 ns with derates. Skew is reported as spread and with derates.
+     - the flat insertion and skew script at both corners
+   * - 8
+     - With the neighbours built to 5.1 ns of insertion and this block's port registers at 4.0 ns, an LLR output changed about 1.2 ns before the decoder's capture edge at slow, which failed the decoder's hold with 0 ns minimum port delays.
+     - serious
+     - Mean insertion is 4.6 ns at slow (4.83 ns with late derate), and the neighbours are taken to match within 0.3 ns, as the integration notes state.
+     - the flat insertion and skew script, and the port budgets in the sign-off timing
+   * - 9
+     - The plan quoted the address hold of the 2048x64 macro (0.85 ns at slow). The kit's Liberty gives 1.05 / 0.41 ns on ``A_DIN`` and ``A_BM``, and 0.91 / 0.36 ns on the 256x32, which leaves about 1.0 ns to add on each data pin at slow.
+     - moderate
+     - The figures are corrected, and about two delay cells per data pin are planned at the pin edge, about 2% of the partition's cell area.
+     - the hold buffer script (limit 10%) and hold at both corners in sign-off
+   * - 10
+     - At 21 um2 a cell, the top's 11,000 cells fill 33% of a 150 um strip, and 54% would need a strip of 103 um, lower than the 118.78 um macros.
+     - moderate
+     - The top is register-heavy (about 6,900 flops), and the strip is sized from its measured area at 54%, about 175 um, with the macro row (about 130 um) as its floor. A binding floor is a listed miss.
+     - the utilization script at the first synthesis and on each placed top, and the floorplan check in CI
+   * - 11
+     - The partition's units summed to 15,450 cells at 4 units, and issuing whole cells takes ``ceil(16/u) + ceil(4/u)`` cycles (8 on 3 units, 5 on 5) instead of the stated ``ceil(20/u)``.
+     - moderate
+     - The estimates are re-based to 17,000 cells at 4 units (two banks, a larger enhanced demapper), and the engine issues distance slots so that ``ceil(20/u)`` holds.
+     - the cell count of the first synthesis, and ``cell_cycles`` in the workload runs
+   * - 12
+     - The top could not tell when a partition was done with a configuration bank, because ``cfg_*`` had no return signal. With ``enh_llr_ready`` low near the end of a block, the block's last cells could still sit in the cancel stages after all credits had returned, and an apply then overwrote the bank they were about to be demapped with.
+     - serious
+     - The partition drives ``cfg_ready``, which is low while a block still uses the idle bank (from its first cell until its last enhanced LLRs are weighted) or a loaded bank waits to become active. The bridge starts a copy only while it is high.
+     - the partition bench's apply run and the top bench's apply run, with the apply waiting while ``enh_llr_ready`` is held low near a block's end
+   * - 13
+     - The bridge tested the synchronized request only three cycles after the last word. A short ``hresetn`` pulse and a quick new apply within one copy therefore left a bank of old and new words marked valid.
+     - serious
+     - The synchronized request must stay high from the first word until three cycles after the last. Otherwise the copy is abandoned, nothing is loaded, and the next request starts again from word 0.
+     - the top bench's fabric reset run, with a one-cycle ``hresetn`` pulse during a copy and an apply in the first cycle after the reset
+   * - 14
+     - The rule that no stored block uses the bank let a copy start into a bank that was loaded but not yet the input bank, so a second apply overwrote a bank that the input was about to switch to.
+     - serious
+     - ``cfg_ready`` is also low while a loaded bank waits to become the input bank, and a loaded bank becomes the input bank at once when the input is between blocks, so that an idle channel does not hold up the next apply.
+     - the apply runs of both benches, with a second apply before the switch
+   * - 15
+     - With the slave's address-phase register still in the synchronized reset, a transfer accepted on the bus in the first cycle after ``hresetn`` (``hready`` high from another slave) was not captured and was lost with an OKAY response.
+     - moderate
+     - The address-phase register is reset by ``hresetn`` directly, which the system releases synchronously to ``hclk``. A transfer captured while the register file is still in reset is held with ``hreadyout`` low until it leaves reset.
+     - the top bench's run with the first access after ``hresetn`` and ``hready`` driven by another slave

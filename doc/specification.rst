@@ -1,0 +1,610 @@
+Mouflon-SIC specification
+=========================
+
+Mouflon-SIC is the layered-division-multiplexing (LDM) successive-cancellation demapper of a four-channel ATSC 3.0 gateway demodulator. It is built in IHP SG13G2 and runs at 86.4 MHz, which is 12.5 times the 6.912 MHz sample rate. Each of the four 6 MHz channels delivers cells (I, Q and CSI) from its time deinterleaver. The core layer of each cell is demapped on arrival, and its LLRs go to the shared LDPC decoder outside the block. When the decoded core codeword returns, it is put back into cell order, remapped to core points, scaled by the injection-level gain and subtracted from the stored cell. The remainder is renormalized and demapped in the enhanced constellation.
+
+The ports, registers, number formats and the arithmetic of the demappers and of the cancellation are specified in Interface and behaviour and are not repeated here. RTL freeze is not yet declared. The figures in this document are plan figures and estimates. Measured results are recorded with the runs.
+
+Levels and units
+----------------
+
+The block has two levels. The partition ``ldm_channel`` holds one channel. It is hardened once and placed four times, as ``u_channel0`` to ``u_channel3``. The top ``ldm_top`` holds what the channels share. The four instances are identical and take no parameter override, and the channel number is added at the top, in the LLR merge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - SRAM macros
+   * - partition
+     - ``ldm_channel``
+     - ``u_channel0`` to ``u_channel3``
+     - 17,000 each
+     - four ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` each
+   * - top
+     - ``ldm_top``
+     - 1
+     - 11,000
+     - four ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+   * - block
+     -
+     -
+     - 79,000
+     - 20
+
+Partition units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - cells (estimate)
+   * - ``ldm_cell_input``
+     - cell port register, block marks and cell count, bank of each block
+     - 300
+   * - ``ldm_cell_buffer``
+     - ring of 16,384 cells in the four 2048x64 SRAMs, write pairing, prefetch of the next stored cell, read registers at the macros
+     - 1,500
+   * - ``ldm_distance_engine``
+     - ``DISTANCE_UNITS`` copies of ``ldm_distance_unit``, each giving the distances of one point in a two-stage pipeline, and the slot issue logic
+     - 1,200 a unit, 4,800 at 4 units
+   * - ``ldm_core_demapper``
+     - QPSK or 16-NUC max-log LLRs from the engine's distances, CSI weighting, saturation to 6 bits
+     - 1,500
+   * - ``ldm_cancel``
+     - tuple to core point, scaling by the cancel gain, subtraction, renormalization
+     - 2,200
+   * - ``ldm_enh_demapper``
+     - QPSK, 16-NUC or 64-NUC running bitwise minima, LLR differences, CSI weighting
+     - 3,500
+   * - ``ldm_llr_packer`` (two)
+     - whole cells per beat, output buffer, free-space count for the issue logic
+     - 700 each
+   * - ``ldm_tuple_input``
+     - four-entry tuple FIFO and credit return
+     - 150
+   * - ``ldm_channel_config``
+     - two banks of the channel's constellation points, gains and modes, loaded over ``cfg_*``
+     - 1,600
+   * - total
+     -
+     - 16,950
+
+Top units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - cells (estimate)
+   * - ``ldm_ahb_regs``
+     - AHB-Lite slave and the staging register file (``hclk`` domain)
+     - 5,500
+   * - ``ldm_config_bridge``
+     - apply handshake for each channel, copy of the staging registers into the idle banks of the partition and of the reorder
+     - 700
+   * - ``ldm_reorder``
+     - two banks of the group order table for each channel, slot allocation, scatter writes, column reads, tuple registers, credits, bank queues
+     - 3,200
+   * - ``ldm_llr_merge`` (two)
+     - skid buffer for each channel, round-robin per beat, channel tag
+     - 800 each
+   * - ``ldm_sync``, ``ldm_reset_sync``
+     - synchronizers and reset release
+     - 100
+   * - total
+     -
+     - 11,100
+
+SRAMs, clock gates and synchronizers are instantiated only through the wrappers ``ldm_sram_2048x64``, ``ldm_sram_256x32``, ``ldm_clock_gate`` (``sg13g2_slgcp_1``), ``ldm_sync`` and ``ldm_reset_sync``. The SRAM wrappers tie the BIST inputs low and ``A_DLY`` high.
+
+Distance units
+~~~~~~~~~~~~~~
+
+``DISTANCE_UNITS`` is set in ``ldm_pkg``. It is planned at 4 and accepted from 2 to 6. Both layers of one cell need at most 20 distance slots (4 for the 16-NUC core and 16 for the 64-NUC enhanced layer). Because the engine issues slots rather than whole cells, a cycle can carry the end of one cell and the start of the next, and a cell takes ``ceil(20 / DISTANCE_UNITS)`` cycles for both layers. After the first synthesis the value is set, within its range, to bring the partition nearest 17,000 cells. The throughput and the enhanced latency hold over the whole range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - units
+     - cycles per cell
+     - Mcells/s per partition
+     - enhanced latency (cycles)
+   * - 2
+     - 10
+     - 8.64
+     - 18
+   * - 3
+     - 7
+     - 12.3
+     - 16
+   * - 4 (plan)
+     - 5
+     - 17.28
+     - 14
+   * - 5
+     - 4
+     - 21.6
+     - 14
+   * - 6
+     - 4
+     - 21.6
+     - 13
+
+A channel peaks at 5.5 Mcells/s, which is 86.4 / 5.5 = 15.7 cycles per cell. The latency column is the budget below with ``ceil(16 / DISTANCE_UNITS)`` issue cycles.
+
+Data flow
+---------
+
+Core path
+~~~~~~~~~
+
+A cell is registered at the north port of its partition, where ``ldm_cell_input`` counts it into its block and records the block's bank. The cell is written to the cell buffer (two cells to a 64-bit word) and queued for the distance engine. The engine folds the cell into the first quadrant and computes its distances to the first-quadrant points of the core constellation. The core demapper forms the max-log LLRs, weights them by CSI and saturates them to 6 bits. The core packer puts whole cells into 48-bit beats, and the last beat of a block leaves with its last cell. A core block is 2,025 beats in either core modulation.
+
+At the top, the core and enhanced merges each take beats from the four partitions through a two-beat skid buffer per channel, grant one beat at a time round-robin and add the channel tag.
+
+Cancellation path
+~~~~~~~~~~~~~~~~~
+
+The decoder returns each core codeword as 64-bit beats in decoder order. The information groups of 360 bits come in order and the parity groups follow in the quasi-cyclic order of the code's double-diagonal parity part (Conflict Resolution by Matrix Reordering for DVB-S2, -T2, -C2 LDPC Decoders, section Matrix structure). The reorder buffer scatters each beat into block-interleaver columns by the group order table of the block's bank, so that one read gives one column bit of 64 consecutive cells. From these reads it sends one tuple per cell (2 bits for QPSK, 4 for 16-NUC) to the partition over a one-cycle hop. Credits keep the partition's four-entry tuple FIFO from overflowing.
+
+The partition pairs each tuple with its stored cell, which the cell buffer has already read ahead. The cancel unit maps the tuple to its core point, scales it by the cancel gain, subtracts it from the cell and renormalizes the residual. The enhanced demapper then uses the same engine, and the enhanced packer forms the enhanced beats.
+
+The engine serves both layers. A layer's cell is issued only when that layer's packer has room, so a stalled LLR port does not hold the engine for the other layer. The order of issue is given in Interface and behaviour, section Engine arbitration.
+
+Configuration banks
+~~~~~~~~~~~~~~~~~~~
+
+Each partition keeps two banks of its constellation points, gains and modes in ``ldm_channel_config``, and the reorder keeps two banks of the group order table for each channel. An apply is started by a register write in the ``hclk`` domain. ``ldm_config_bridge`` then copies the staging registers into the idle banks, one word a cycle over ``cfg_*``, and it starts only while the partition's ``cfg_ready`` is high. Each block carries the bank that was the input bank at its first cell. The partition sends that bank with its core beats (``core_llr_bank``), and the top queues one bank bit per core block for each channel and pops it when that channel's codeword returns. The reorder and the cancel unit therefore use the bank that the block was demapped with. The rules are in Interface and behaviour, sections Configuration banks and Apply.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The enhanced latency is counted as defined in Interface and behaviour, section Timing figures, from the load of the top's tuple register. The budget below is for a 64-NUC enhanced cell on 4 units without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - hop to the partition's tuple register
+     - 1
+   * - tuple FIFO to the cancel unit, stored cell already prefetched
+     - 1
+   * - core point and gain multiply, subtraction, renormalizing multiply
+     - 3
+   * - issue of 16 distance slots on 4 units
+     - 4
+   * - distance unit pipeline
+     - 2
+   * - minima update and LLR difference
+     - 1
+   * - CSI weighting and saturation
+     - 1
+   * - packer and output register
+     - 1
+   * - total
+     - 14
+
+A 64-NUC cell fills a beat by itself and does not wait for the next cell. A 16-NUC or QPSK cell waits for at most one or three further cells, each issued in one cycle on 4 units, and stays within 14 cycles. On 2 units the issue takes 8 cycles and the total is 18, which is the limit.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro (w x h, um)
+     - count
+     - organization
+     - read access, slow / typical / fast (ns)
+     - hold, address and controls, slow / fast (ns)
+     - hold, ``A_DIN`` and ``A_BM``, slow / fast (ns)
+   * - cell buffer
+     - ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` (784.48 x 626.70)
+     - 4 per partition
+     - 4 x 2,048 words of two 30-bit cells, a ring of 16,384 cells (two QPSK blocks of 8,100 or four 16-NUC blocks of 4,050)
+     - 9.0 / 5.4 / 3.3
+     - 0.85 / 0.34
+     - 1.05 / 0.41
+   * - reorder buffer
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (416.64 x 118.78)
+     - 4 at the top
+     - two codeword slots, each a pair of macros used as 256 x 64 = 16,384 bits (16,200 used)
+     - 5.1 / 3.1 / 1.9
+     - 0.85 / 0.34
+     - 0.91 / 0.36
+
+The figures are the kit's Liberty values at the smallest slew and load.
+
+The cell buffer read binds the partition's timing. At the slow corner it leaves 11.574 - 0.347 (uncertainty) - 9.0 x 1.05 (late derate) = 1.78 ns for the wire to the read register, its setup and the clock OCV inside the partition. The read register is therefore placed at the ``A_DOUT`` pins with no logic in between, and the SRAM clock pins are balanced to the flops' mean.
+
+Hold on the data inputs is about 1.0 ns at the slow corner. About two ``sg13g2_dlygate4sd3_1`` (0.54 ns each at slow) are planned on each data pin, placed at the pin edge. Because the cell buffer writes full words with ``A_BM`` tied high, only its ``A_DIN`` pins need them. That is 4 x 64 x 2 = 512 cells of 16.3 um2, or 8,360 um2 and 2.0% of the partition's 0.428 mm2. The reorder writes with bit masks, and there both ``A_DIN`` and ``A_BM`` need them, which is again 512 cells and 1.5% of the top's 0.54 mm2. Both stay well under the 10% limit on hold buffers.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ports
+     - period
+     - domain
+     - uncertainty, setup / hold
+   * - ``core_clk``
+     - ``core_clk`` at the top and at each partition
+     - 11.574 ns (86.4 MHz)
+     - datapaths, SRAMs, configuration banks, bridge
+     - 0.347 / 0.05 ns
+   * - ``hclk``
+     - ``hclk`` at the top
+     - 20 ns (50 MHz)
+     - AHB slave and staging registers
+     - 0.6 / 0.05 ns
+
+The two clocks are asynchronous. The crossings are listed below, and each keeps a maximum-delay bound in the constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - direction
+     - method
+   * - apply request of each channel
+     - ``hclk`` to ``core_clk``
+     - ``ldm_sync``, four-phase level handshake, idle when request and acknowledge are both low
+   * - apply acknowledge of each channel
+     - ``core_clk`` to ``hclk``
+     - ``ldm_sync``
+   * - staging registers
+     - ``hclk`` to ``core_clk``
+     - held while the request is high and read by the bridge only while the synchronized request is high
+   * - core reset state (``CORE_STATE``)
+     - ``core_clk`` to ``hclk``
+     - ``ldm_sync``
+   * - status bits (applied, mark error)
+     - ``core_clk`` to ``hclk``
+     - levels, ``ldm_sync``
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - release
+     - scope
+   * - ``core_rst_n``
+     - ``core_clk``
+     - ``ldm_reset_sync`` at the top, which also drives the partitions' ``core_rst_n``
+     - the whole core domain of the block, and outside it the time deinterleavers and the decoder
+   * - ``hresetn``
+     - ``hclk``
+     - ``ldm_reset_sync``, except the AHB address-phase register, which ``hresetn`` resets directly
+     - AHB slave, staging registers, apply requests
+
+Both resets are asserted asynchronously. What a reset of one domain alone does is specified in Interface and behaviour, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 11.574 ns, ``hclk`` 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - both 40 ns (25 MHz)
+
+In ``shift`` the setup uncertainty is 1.2 ns (3% of 40 ns) and the hold uncertainty 50 ps. ``test_mode`` bypasses the reset synchronizers, and the reset ports then act directly.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area (fill, decap and tap cells aside) over the level's placement region less its macro footprints. The partition's region is its core, and the top's is the south strip.
+
+Partition
+~~~~~~~~~
+
+The outline is a rectangle of 1,690 x 1,680 um. The four 2048x64 macros sit at the corners of the core, the northern pair in R0 and the southern pair in MX. The macro pins are all on one long edge, and in this arrangement each pin edge faces a logic band across the middle of the partition. A 100 um channel separates the two macros of each row. The south channel carries the south ports and the clock trunk to the band, and the north channel carries the cell port. Because the macros block Metal1 to Metal4, signals reach the band through the channels.
+
+The core width is set by the macros and the channel, and the core height by the cell area at 52%. The core is inset from the outline by 10.08 um (21 sites) at the west and east and by 3.78 um (one row) at the north and south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - cell area
+     - 17,000 cells at 21 um2, plus 20% for the clock tree and repair
+     - 0.428 mm2
+   * - placement region at 52%
+     - 0.428 / 0.52
+     - 0.824 mm2
+   * - macro footprints
+     - 4 x 784.48 x 626.70 um
+     - 1.967 mm2
+   * - core width
+     - 2 x 784.48 + 100 = 1,668.96 um, on the site grid
+     - 1,669.84 um
+   * - core height
+     - (0.824 + 1.967) mm2 / 1,669.84 um
+     - 1,671 um
+   * - outline
+     - 1,669.84 + 2 x 10.08 by 1,671 + 2 x 3.78, rounded up
+     - 1,690 x 1,680 um
+   * - logic band
+     - 1,680 - 2 x 3.78 - 2 x 626.70
+     - 419 um
+   * - utilization at the estimate
+     - 0.428 / (1.66984 x 1.67244 - 1.967)
+     - 51.9%
+
+The outline is refit from the first synthesis in the same way.
+
+Top
+~~~
+
+The four partitions sit in a row along the north edge, all in R0, 40 um apart and 20 um from the die edges. A 20 um band above them holds the north port buffers. The south strip holds the four 256x32 macros in a row at its center with their pins facing the strip's logic. The reorder and merge logic sit around the macros, the AHB logic near the south ports, and each channel's merge skid buffers and tuple repeaters under its partition.
+
+The strip height follows from the top's cell area at 54%. The top is register-heavy, with about 6,900 flops in the staging registers and the group order tables, and its area is estimated from the flops rather than from an average cell. The estimate is replaced by the first synthesis, and the outline is fixed from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - die width
+     - 2 x 20 (edges) + 4 x 1,690 (partitions) + 3 x 40 (channels)
+     - 6,920 um
+   * - top cell area
+     - 6,900 scan flops at 69 um2 (0.476 mm2) and about 4,100 other cells at 15 um2 (0.062 mm2)
+     - 0.54 mm2
+   * - strip region at 54%
+     - 0.54 / 0.54
+     - 1.00 mm2
+   * - reorder macro footprints
+     - 4 x 416.64 x 118.78 um
+     - 0.198 mm2
+   * - strip height
+     - (1.00 + 0.198) mm2 / 6,880 um (die width less the edges) = 174 um, rounded up
+     - 175 um
+   * - strip floor
+     - 118.78 um macro row with halos above and below
+     - about 130 um
+   * - die height
+     - 20 (north band) + 1,680 (partitions) + 20 (channel above the strip) + 175 (strip)
+     - 1,895 um
+   * - die area
+     - 6,920 x 1,895 um
+     - 13.11 mm2
+
+If the floor binds, the strip stays at the floor and the utilization miss is listed with its figure. The outline becomes a goal on ``die_area_um2`` at RTL freeze.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+The partition's cell port is at the center of its north edge, and all other partition pins, the clock included, are at the center of its south edge. At the top, each channel's cell port is on the north edge above its partition, and all other ports are on the south edge with ``core_clk`` at the south center.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+   * - partition
+     - Metal1 to Metal5
+   * - top
+     - up to TopMetal1 outside the partitions, with TopMetal2 left to the power grid
+
+Clock plan
+----------
+
+``core_clk`` enters at the south center and runs through a shared root segment to a split in the strip. From the split a placed H-tree runs 1,730 um to the center of each pair of partitions and then 865 um to each partition's clock pin. These lengths follow from the partition pitch of 1,690 + 40 = 1,730 um, and all four branches have the same length and the same buffers. The H-tree is routed on Metal5 and TopMetal1 with double width and spacing. The top's flops and SRAMs hang on a separate branch from the split, with delay cells to match the partitions. In the partition a trunk runs up the south channel to the center of the band, and clock tree synthesis builds the rest in clusters of at most 8, the fanout limit of the kit's Liberty. SRAM clock pins are balanced to the mean of the flops, not on an early macro tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - target at slow
+   * - ``core_clk`` port through the shared root segment
+     - 1.9 ns
+   * - H-tree branch from the split to each partition clock pin
+     - 1.2 ns
+   * - partition clock pin to its flops and SRAM clock pins
+     - 1.5 ns
+   * - split to the top's flops and SRAMs
+     - 2.7 ns
+   * - arrival spread over the sinks of all four instances and the top
+     - 0.35 ns
+
+Delay is added in the root segment, ahead of the split, because all sinks share it and clock reconvergence pessimism removal credits it. It adds insertion without adding OCV skew. The unshared part of any path is then at most 1.2 + 1.5 = 2.7 ns. The figures derive as follows, with 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+     - limit
+   * - mean insertion
+     - 1.9 + 2.7
+     - 4.6 ns
+     -
+   * - mean insertion, late derate
+     - 4.6 x 1.05
+     - 4.83 ns
+     - 5.1 ns
+   * - latest sink, late derate
+     - (4.6 + 0.175) x 1.05
+     - 5.01 ns
+     - 5.1 ns
+   * - skew with derates
+     - (2.7 + 0.175) x 1.05 - (2.7 - 0.175) x 0.95
+     - 0.62 ns
+     - 0.7 ns
+
+The insertion margin is 0.09 ns at the latest sink and the skew margin 0.08 ns. Skew is reported both as the arrival spread at each corner and with the derates, and both must be within 0.7 ns. The pair segments of the H-tree are shared by two instances and pessimism removal credits them too, which makes the figures above bounds.
+
+The partition latency model gives the insertion from the partition clock pin to its sinks (minimum and maximum) at each corner, taken from the routed partition. The top's clock tree and timing read it, and it must match the flat extracted insertion at all four instances within 150 ps.
+
+Hold is tightest on the tuple hop to ``u_channel1`` and ``u_channel2``, whose wires are short, and on the LLR ports. The hop from the reorder's read register to a partition's tuple register is one cycle by the read schedule and runs up to 2.7 mm to ``u_channel0`` and ``u_channel3`` (2,595 um along the strip and the rise to the pin). Between the top and a partition the unshared clock paths carry 2 x 0.05 x 2.7 = 0.27 ns of OCV.
+
+Partition port budgets are 60% of the period (6.94 ns) for inputs and outputs at first. They are replaced by figures from the placed top.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are on ``VDD`` and ``VSS!`` is on ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - static IR drop limit
+   * - partition
+     - Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins, TopMetal1 straps that are the partition's supply pins
+     - 1.5%
+   * - top
+     - TopMetal2 straps over the whole die, joined to the partitions' TopMetal1 straps by vias alone, TopMetal1 and Metal5 straps and Metal1 rails over the strip
+     - 1.5%
+
+The top is fed at points on its TopMetal2 straps on a 500 um grid, where the chip's bumps would land. Because the partition's drop adds to the top's, the 3% limit on each rail is shared as 1.5% in the partition and 1.5% at the top.
+
+Scan
+----
+
+The design is full scan with ``sg13g2_sdfrbp_1``, and the clock gates take their test enable from ``scan_en``. Shift runs at 25 MHz on both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - content
+   * - partition
+     - 8 (``scan_in[7:0]``, ``scan_out[7:0]``)
+     - the partition's flops, each chain ending in a lockup latch (``sg13g2_dllrq_1``)
+   * - top, chains 0 to 7
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - a segment of the top's ``core_clk`` flops, then chain k of ``u_channel0``, ``u_channel1``, ``u_channel2`` and ``u_channel3`` in turn
+   * - top, chains 8 and 9
+     - ``scan_in[9:8]``, ``scan_out[9:8]``
+     - the ``hclk`` flops
+
+The instances sit on different branches of the clock tree, so each partition chain ends in a lockup latch that holds its last bit for half a shift cycle. No chain ends on the first stage of a synchronizer.
+
+Verification and sign-off
+-------------------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+A bit-true Python model (``model/ldm_model.py``) follows Interface and behaviour. It writes the vectors for both benches into ``tests/cases/``.
+
+Benches
+~~~~~~~
+
+The partition bench (``ldm_channel_tb``) drives cells, tuples and configuration words directly and measures the enhanced latency. The top bench (``ldm_top_tb``) programs the registers over AHB and runs all four channels. Its decoder model returns the transmitted core codeword in decoder order, shares ``core_rst_n`` and takes LLRs without waiting on ``dec_ready``. Each bench has at most twelve runs, and all runs together take under 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - partition bench
+     - top bench
+   * - workload: sustained traffic, gives ``cell_cycles`` and the activity for power
+     - one channel
+     - all four channels
+   * - all six pairs of core and enhanced modulation
+     - yes
+     - yes
+   * - latency: ``enh_latency_cycles`` on each cell, the last cell of a 16-NUC block included
+     - yes
+     -
+   * - apply with new modulations and gains while blocks are in flight, with the apply held off while ``enh_llr_ready`` is low near a block's end, and a second apply before the switch
+     - loads over ``cfg_*``
+     - over AHB
+   * - core reset alone, in mid-traffic and during an apply, then an access in the first cycle after
+     - yes
+     - yes
+   * - fabric reset alone, in mid-traffic and as a one-cycle ``hresetn`` pulse during a copy, then an apply in the first cycle after
+     -
+     - yes
+   * - first AHB access after ``hresetn``, with ``hready`` driven by another slave
+     -
+     - yes
+   * - stall: ``core_llr_ready``, ``enh_llr_ready`` and ``dec_valid`` low for long stretches
+     - LLR readies and tuples
+     - yes
+   * - full and empty cell buffers
+     - yes
+     - yes
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bench
+     - run
+     - limit
+     - plan
+   * - ``cell_cycles``: sustained engine cycles per cell and partition, both layers, worst channel
+     - both
+     - workload
+     - at most 15.7
+     - 5
+   * - ``enh_latency_cycles``: worst enhanced latency
+     - partition
+     - latency run only
+     - at most 18
+     - 14
+
+Sign-off
+~~~~~~~~
+
+Sign-off is the ``signoff`` command, configured in ``signoff/`` for ``ldm_channel`` and for ``ldm_top``. ``ldm_channel`` is signed off first and ``ldm_top`` after it, each in ``func`` and ``shift`` at the slow and fast corners with extracted parasitics and 5% OCV. The limits are the specification's and are not relaxed. At RTL freeze the outline joins them as a goal, and coverage joins the CI checks. Until the design is signed off, each miss stands in ``signoff/pending`` with its figure.
+
+CI runs ``signoff run --only lock,design,bench``, with mutants from the first landing whose bench passes, and ``signoff run --early`` on each level. It also runs the flow through global placement of ``ldm_channel`` and a script that holds the placed design and the flow settings to this floorplan and scan plan (utilization, keep-outs, pin sides, macro orientation, chains and routing layers). ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs ``signoff`` and the scripts below. It takes hours and runs outside CI. The design is signed off when one such run gives SIGNOFF PASS at both levels and the scripts pass.
+
+The project's scripts cover what ``signoff`` does not measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - measures
+     - limit
+   * - reset simulation
+     - four-state simulation (Icarus) of each level from reset
+     - no control output unknown after reset
+   * - scan shift
+     - a pattern shifted through each chain of both levels
+     - each chain delivers its pattern intact
+   * - flat timing
+     - setup and hold across both levels with extracted parasitics, slow and fast, ``func`` and ``shift``
+     - no violation
+   * - insertion and skew
+     - insertion and skew per instance and per macro group at slow and fast, flat
+     - insertion at most 5.1 ns, skew at most 0.7 ns as spread and with derates
+   * - latency model
+     - the partition latency model against flat extracted insertion at each instance
+     - within 150 ps
+   * - hold buffers
+     - hold buffer area over standard-cell area, per level
+     - under 10%
+   * - utilization
+     - standard-cell area over the placement region less macros
+     - 52% partition, 54% top
