@@ -8,6 +8,8 @@
     "rtl/ldm_cell_buffer.sv",
     "rtl/ldm_distance_unit.sv",
     "rtl/ldm_distance_engine.sv",
+    "rtl/ldm_distance_minima.sv",
+    "rtl/ldm_llr_weight.sv",
     "rtl/ldm_core_demapper.sv",
     "rtl/ldm_cancel.sv",
     "rtl/ldm_enh_demapper.sv",
@@ -40,7 +42,15 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=pairs",
+      "+test=apply",
+      "+test=stall",
+      "+test=full",
+      "+test=reset",
+      "+test=marks",
+      "+test=fine"
     ]
   },
   "spec": "doc/specification.rst",
@@ -52,7 +62,7 @@
   "flow": {
     "config": "flow/ldm_channel/config.mk",
     "sdc": [
-      "constraints/ldm_channel.sdc"
+      "constraints/ldm_channel.func.sdc"
     ]
   },
   "goal": {

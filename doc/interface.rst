@@ -209,12 +209,12 @@ The top sends one tuple for each cell of a block, in cell order and in the order
 Engine arbitration
 ~~~~~~~~~~~~~~~~~~
 
-Both layers share one distance engine of ``DISTANCE_UNITS`` units, which issues distance slots, so that a cycle can carry the last slots of one cell and the first of the next. A layer's cell is issued only when that layer's packer has room for its LLRs, so a stalled output port never holds the engine for the other layer. When cells of both layers wait and both have room, the engine alternates one cell of each. With no core cell waiting, enhanced cells issue back to back, and the other way round.
+Both layers share one distance engine of ``DISTANCE_UNITS`` units, which issues distance slots, so that a cycle can carry the last slots of one cell and the first of the next. A layer's cell is issued only when that layer's packer has room for its LLRs, so a stalled output port never holds the engine for the other layer. When cells of both layers wait and both have room, the engine alternates one cell of each. With no core cell waiting, enhanced cells issue back to back. Core cells issue at most one every two cycles (QPSK) or four cycles (16-NUC), because the core demapper weights one LLR a cycle.
 
 Timing figures
 ~~~~~~~~~~~~~~
 
-Both layers of a cell take ``ceil(20 / DISTANCE_UNITS)`` engine cycles at most. The enhanced latency is counted from the rising edge at which the top's tuple register is loaded, which is one cycle before the partition's tuple register, to the edge at which the beat holding the cell's last enhanced LLR is taken at ``enh_llr_*``, with ready held high and no other work in the partition. It is at most 18 cycles.
+Both layers of a cell take ``ceil(20 / DISTANCE_UNITS)`` engine cycles at most. The enhanced latency is counted from the rising edge at which the top's tuple register is loaded, which is one cycle before the partition's tuple register, to the edge at which the beat holding the cell's last enhanced LLR leaves the partition, which is the edge that loads it into the output register and raises ``enh_llr_valid``, with ready held high and no other work in the partition. It is at most 18 cycles.
 
 Top ``ldm_top``
 ---------------
