@@ -8,6 +8,8 @@
     "rtl/ldm_cell_buffer.sv",
     "rtl/ldm_distance_unit.sv",
     "rtl/ldm_distance_engine.sv",
+    "rtl/ldm_distance_minima.sv",
+    "rtl/ldm_llr_weight.sv",
     "rtl/ldm_core_demapper.sv",
     "rtl/ldm_cancel.sv",
     "rtl/ldm_enh_demapper.sv",
@@ -60,7 +62,15 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=modulations",
+      "+test=apply",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=first_access",
+      "+test=stall",
+      "+test=fill",
+      "+test=errors"
     ]
   },
   "spec": "doc/specification.rst",
@@ -74,7 +84,7 @@
   "flow": {
     "config": "flow/ldm_top/config.mk",
     "sdc": [
-      "constraints/ldm_top.sdc"
+      "constraints/ldm_top.func.sdc"
     ]
   },
   "goal": {

@@ -1,7 +1,7 @@
 package ldm_pkg;
 
   // distance units in the shared engine, accepted range 2 to 6
-  localparam int DISTANCE_UNITS = 2;
+  localparam int DISTANCE_UNITS = 4;
 
   // block and ring sizes in cells
   localparam int CELLS_QPSK = 8100;

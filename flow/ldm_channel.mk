@@ -1,0 +1,94 @@
+channel_build := build/ldm_channel
+channel_config := flow/ldm_channel/config.mk
+channel_rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ldm_channel.json"))["files"]))')
+channel_synth := $(channel_build)/synth/1_2_yosys.v $(channel_build)/synth/1_synth.odb
+channel_common := flow/ldm_channel/setup.tcl $(channel_config) constraints/ldm_channel.func.sdc
+channel_views := $(addprefix $(channel_build)/views/ldm_channel,.lef _slow.lib _typ.lib _fast.lib)
+
+# The OpenROAD stages get the plain settings of config.mk in their environment. Lines that need make
+# to expand them are for the ORFS synthesis alone.
+channel_settings := $(shell sed -n 's/^export \([A-Z_]*\) = \([^$$]*\)$$/\1="\2"/p' $(channel_config))
+channel_openroad = env $(channel_settings) CHANNEL_BUILD=$(channel_build) openroad -no_init -exit -threads $(NUM_CORES)
+
+.PHONY: channel-synth channel-floorplan channel-scan channel-grid channel-place channel-abstract \
+  channel-check channel-check-cases channel-clean
+
+channel-synth: $(channel_synth)
+channel-floorplan: $(channel_build)/floorplan.odb
+channel-scan: $(channel_build)/scan.odb
+channel-grid: $(channel_build)/pdn.odb
+channel-place: $(channel_build)/place.odb
+channel-abstract: $(channel_views)
+
+# content hashes
+# A stage reruns when the hash of its inputs changes. The hash file is replaced only when it differs,
+# so that its date moves with the content and never with a touched input alone.
+define channel_hash
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+$(channel_build)/synth.hash: $(channel_config) constraints/ldm_channel.func.sdc designs/ldm_channel.json $(channel_rtl) FORCE
+	$(channel_hash)
+
+$(channel_synth) &: $(channel_build)/synth.hash
+	rm -rf $(channel_build)/synth
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(channel_config) NUM_CORES=$(NUM_CORES) \
+	  RESULTS_DIR=$(CURDIR)/$(channel_build)/synth LOG_DIR=$(CURDIR)/$(channel_build)/synth/logs \
+	  REPORTS_DIR=$(CURDIR)/$(channel_build)/synth/reports OBJECTS_DIR=$(CURDIR)/$(channel_build)/synth/objects \
+	  synth > $(channel_build)/synth.log 2>&1 || { tail -20 $(channel_build)/synth.log; exit 1; }
+
+# own stages
+$(channel_build)/floorplan.hash: flow/ldm_channel/floorplan.tcl $(channel_common) $(channel_synth) FORCE
+	$(channel_hash)
+
+$(channel_build)/scan.hash: flow/ldm_channel/scan.tcl $(channel_common) $(channel_build)/floorplan.odb FORCE
+	$(channel_hash)
+
+$(channel_build)/pdn.hash: flow/ldm_channel/pdn.tcl $(channel_common) $(channel_build)/scan.odb FORCE
+	$(channel_hash)
+
+$(channel_build)/place.hash: flow/ldm_channel/place.tcl $(channel_common) $(channel_build)/pdn.odb FORCE
+	$(channel_hash)
+
+$(channel_build)/%.odb: $(channel_build)/%.hash
+	@echo openroad flow/ldm_channel/$*.tcl
+	@$(channel_openroad) flow/ldm_channel/$*.tcl > $(channel_build)/$*.log 2>&1 || { tail -20 $(channel_build)/$*.log; exit 1; }
+
+# abstract for the top, one corner a session
+$(channel_build)/abstract.hash: flow/ldm_channel/abstract.tcl $(channel_config) constraints/ldm_channel.func.sdc \
+    $(channel_build)/place.odb FORCE
+	$(channel_hash)
+
+$(channel_views) &: $(channel_build)/abstract.hash
+	@for corner in slow typ fast; do \
+	  echo openroad flow/ldm_channel/abstract.tcl $$corner; \
+	  VIEW_CORNER=$$corner $(channel_openroad) flow/ldm_channel/abstract.tcl > $(channel_build)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(channel_build)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# floorplan and scan targets of the placed partition
+channel-check: $(channel_build)/place.odb
+	LEVEL=ldm_channel ODB=$< openroad -no_init -exit scripts/check_floorplan.tcl
+
+# The check must fail on a turned macro and on a settings file with the wrong period.
+channel-check-cases: $(channel_build)/place.odb
+	@mkdir -p $(channel_build)/cases
+	ODB=$< CASE_ODB=$(channel_build)/cases/turned_macro.odb openroad -no_init -exit \
+	  tests/cases/check_floorplan/turned_macro.tcl > $(channel_build)/cases/turned_macro.log 2>&1
+	@if LEVEL=ldm_channel ODB=$(channel_build)/cases/turned_macro.odb openroad -no_init -exit \
+	    scripts/check_floorplan.tcl > $(channel_build)/cases/turned_macro.check 2>&1; then \
+	  echo "check_floorplan passed a turned macro"; exit 1; fi
+	grep "FAIL macro .* is MX, not R0" $(channel_build)/cases/turned_macro.check
+	@if LEVEL=ldm_channel ODB=$< SETTINGS="$(channel_config) tests/cases/check_floorplan/wrong_period.mk" \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(channel_build)/cases/wrong_period.check 2>&1; then \
+	  echo "check_floorplan passed a wrong clock period"; exit 1; fi
+	grep "FAIL clock period" $(channel_build)/cases/wrong_period.check
+
+channel-clean:
+	rm -rf $(channel_build)

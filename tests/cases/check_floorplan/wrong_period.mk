@@ -1,0 +1,1 @@
+export ABC_CLOCK_PERIOD_IN_PS = 10000
