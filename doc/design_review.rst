@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked before design work by working concrete cases through it. Each row gives a case that failed on the plan, its severity, the change that followed and the test or run that covers it. Rows 1 to 11 come from the first check of the plan and rows 12 to 15 from a second one. The fixes of rows 12 to 15 are specified in Interface and behaviour.
+The plan was checked before design work by working concrete cases through it. Each row gives a case that failed on the plan, its severity, the change that followed and the test or run that covers it. Rows 1 to 11 come from the first check of the plan, rows 12 to 15 from a second one, and row 16 from the first runs of the top bench. The fixes of rows 12 to 15 are specified in Interface and behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,8 @@ The plan was checked before design work by working concrete cases through it. Ea
      - moderate
      - The address-phase register is reset by ``hresetn`` directly, which the system releases synchronously to ``hclk``. A transfer captured while the register file is still in reset is held with ``hreadyout`` low until it leaves reset.
      - the top bench's run with the first access after ``hresetn`` and ``hready`` driven by another slave
+   * - 16
+     - The plan accepted 2 to 6 distance units. With four channels busy, each of the two reorder slots is held until its partition has taken the block's last tuple, so each channel holds a slot about half of the time and its sustained cycles per cell approach twice the partition's. The top bench's workload gave 25.3 cycles per cell at 2 units and 17.8 at 3, against the limit of 15.7.
+     - serious
+     - ``DISTANCE_UNITS`` is 4 (12.8 cycles per cell in the same run), the smallest count that meets the limit. The partition's cell count then lies above its estimate, which the README records.
+     - ``cell_cycles`` in the top bench's workload run

@@ -105,7 +105,7 @@ SRAMs, clock gates and synchronizers are instantiated only through the wrappers 
 Distance units
 ~~~~~~~~~~~~~~
 
-``DISTANCE_UNITS`` is set in ``ldm_pkg``. It is planned at 4 and accepted from 2 to 6. Both layers of one cell need at most 20 distance slots (4 for the 16-NUC core and 16 for the 64-NUC enhanced layer). Because the engine issues slots rather than whole cells, a cycle can carry the end of one cell and the start of the next, and a cell takes ``ceil(20 / DISTANCE_UNITS)`` cycles for both layers. After the first synthesis the value is set, within its range, to bring the partition nearest 17,000 cells. The throughput and the enhanced latency hold over the whole range:
+``DISTANCE_UNITS`` is set in ``ldm_pkg``. It is planned at 4 and accepted from 2 to 6. Both layers of one cell need at most 20 distance slots (4 for the 16-NUC core and 16 for the 64-NUC enhanced layer). Because the engine issues slots rather than whole cells, a cycle can carry the end of one cell and the start of the next, and a cell takes ``ceil(20 / DISTANCE_UNITS)`` cycles for both layers. After the first synthesis the value was to be set, within its range, to bring the partition nearest 17,000 cells. The partition's throughput and the enhanced latency hold over the whole range:
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +136,8 @@ Distance units
      - 13
 
 A channel peaks at 5.5 Mcells/s, which is 86.4 / 5.5 = 15.7 cycles per cell. The latency column is the budget below with ``ceil(16 / DISTANCE_UNITS)`` issue cycles.
+
+The top narrows the range. Its two reorder slots serve four channels, and a slot is held until its partition has taken the block's last tuple, which goes at the partition's enhanced rate. With every channel busy, each channel therefore holds a slot about half of the time, and its sustained cycles per cell approach twice the partition's. The top bench's workload measured 25.3 cycles per cell at 2 units, 17.8 at 3 and 12.8 at 4, against the limit of 15.7. ``DISTANCE_UNITS`` is therefore 4, the smallest count that meets the top's throughput, although the partition then lies well above its 17,000-cell estimate (see the README for the measured count).
 
 Data flow
 ---------
