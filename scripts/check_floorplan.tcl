@@ -61,10 +61,25 @@ if {$sdc_period eq "" || abs($sdc_period - $design_period) > 0.0005 || abs($synt
 }
 
 # utilization
+# The placement region is the core, or at the top the south strip under the partitions (the macros
+# that STRIP_BELOW names). Cells and macros count where their origin lies inside it.
+set region_top [$core yMax]
+set strip_below ""
+catch {set strip_below [setting STRIP_BELOW]}
+if {$strip_below ne ""} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $strip_below} {
+      set region_top [expr {min($region_top, [[$inst getBBox] yMin])}]
+    }
+  }
+}
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[lindex [$inst getOrigin] 1] >= $region_top} {
+    continue
+  }
   if {[$master isBlock]} {
     lappend macros $inst
   } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
@@ -72,7 +87,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   }
 }
-set free_area [expr {([$core xMax] - [$core xMin]) * double([$core yMax] - [$core yMin]) / $dbu / $dbu}]
+set free_area [expr {([$core xMax] - [$core xMin]) * double($region_top - [$core yMin]) / $dbu / $dbu}]
 foreach macro $macros {
   set box [$macro getBBox]
   set free_area [expr {$free_area - ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin]) / $dbu / $dbu}]

@@ -11,6 +11,14 @@ read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$::env(SRAM_MA
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 read_sdc constraints/ldm_channel.func.sdc
 
+# The placed partition has no clock tree yet, and its unbuffered clock net would put about 8 ns
+# into every arc of the model. A tree is built in this session alone, so that the views carry an
+# insertion near what the routed partition will have. The database is not written back.
+set_wire_rc -clock -layer Metal5
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100
+set_propagated_clock [all_clocks]
+
 # The top derates the model's arcs itself, so the partition's own derates stay out of them.
 unset_timing_derate
 

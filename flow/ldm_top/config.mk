@@ -1,0 +1,53 @@
+export DESIGN_NAME = ldm_top
+export PLATFORM = ihp-sg13g2
+
+project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# corners and macro views
+# The partition is a hard macro here, so its own RTL is never synthesized at the top.
+export CORNERS = slow fast
+export SRAM_MACRO = RM_IHPSG13_1P_256x32_c2_bm_bist
+export CHANNEL_VIEWS ?= $(project)/build/ldm_channel/views
+export ADDITIONAL_LEFS = $(CHANNEL_VIEWS)/ldm_channel.lef $(sram)/lef/$(SRAM_MACRO).lef
+export ADDITIONAL_SLOW_LIBS = $(CHANNEL_VIEWS)/ldm_channel_slow.lib $(sram)/lib/$(SRAM_MACRO)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(CHANNEL_VIEWS)/ldm_channel_fast.lib $(sram)/lib/$(SRAM_MACRO)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(CHANNEL_VIEWS)/ldm_channel_typ.lib $(sram)/lib/$(SRAM_MACRO)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+
+# synthesis
+# The partition's own files are left out, since slang rejects their macros and submodules even in a black
+# box. The package and the clock gate wrapper are shared, so they stay.
+shared_rtl = rtl/ldm_pkg.sv rtl/ldm_clock_gate.sv
+top_rtl := $(shell python3 -c 'import json, sys; load = lambda n: json.load(open(n))["files"]; own = set(load(sys.argv[2])) - set(sys.argv[3:]); print(" ".join(f for f in load(sys.argv[1]) if f not in own))' $(project)/designs/ldm_top.json $(project)/designs/ldm_channel.json $(shared_rtl))
+export VERILOG_FILES ?= $(addprefix $(project)/,$(top_rtl))
+export SDC_FILE = $(project)/constraints/ldm_top.func.sdc
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = ldm_channel
+export CLOCK_PERIOD_NS = 11.574
+export ABC_CLOCK_PERIOD_IN_PS = 11574
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Flops without Q_N are kept out of synthesis, so that every register has sg13g2_sdfrbp_1 as its scan twin.
+export DONT_USE_CELLS += sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
+
+# floorplan
+export CHANNEL_EDGE = 20
+export CHANNEL_SPACING = 40
+export NORTH_BAND = 20
+export MACRO_HALO = 20 5
+export MACRO_ORIENTATIONS = ldm_channel:R0 RM_IHPSG13_1P_256x32_c2_bm_bist:MX
+export PIN_SIDES = north:cell* south:*
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# scan
+export SCAN_FLOP_CELLS = sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
+
+# placement
+export UTILIZATION_PCT = 54
+export STRIP_BELOW = ldm_channel
+export TREE_AND_REPAIR_PCT = 25
+export UTILIZATION_MARGIN_PCT = 5
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,47 @@
+source flow/ldm_top/setup.tcl
+read_db $build/pdn.odb
+read_sdc $sdc
+set_dont_use $never_added
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ports from a first placement
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+place_ports
+
+# global placement
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# port buffers and electrical repair
+# The strip is 6.9 mm long and its nets cross it, so long wires are buffered at 600 um and slews are held
+# to 60% of the Liberty limit. Weak gates otherwise drove 3 mm nets at the edge of the 2.5 ns limit.
+buffer_ports
+repair_design -max_wire_length 600 -slew_margin 40
+
+# setup repair, clocks still ideal
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 10
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_passes 10
+
+# legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# supply pins of the new cells
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# placed timing at both corners
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts "corner $corner: setup wns [format %.3f [sta::worst_slack -max -corner $corner]] tns [format %.3f [sta::total_negative_slack -max -corner $corner]]\
+    hold wns [format %.3f [sta::worst_slack -min -corner $corner]]"
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3
+report_design_area
+
+write_db $build/place.odb
