@@ -38,7 +38,7 @@ $(channel_build)/synth.hash: $(channel_config) constraints/ldm_channel.func.sdc 
 
 $(channel_synth) &: $(channel_build)/synth.hash
 	rm -rf $(channel_build)/synth
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(channel_config) NUM_CORES=$(NUM_CORES) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(channel_config) NUM_CORES=$(NUM_CORES) \
 	  RESULTS_DIR=$(CURDIR)/$(channel_build)/synth LOG_DIR=$(CURDIR)/$(channel_build)/synth/logs \
 	  REPORTS_DIR=$(CURDIR)/$(channel_build)/synth/reports OBJECTS_DIR=$(CURDIR)/$(channel_build)/synth/objects \
 	  synth > $(channel_build)/synth.log 2>&1 || { tail -20 $(channel_build)/synth.log; exit 1; }
@@ -92,3 +92,16 @@ channel-check-cases: $(channel_build)/place.odb
 
 channel-clean:
 	rm -rf $(channel_build)
+
+# clock tree and routing
+.PHONY: channel-cts channel-route
+
+channel-cts: $(channel_build)/cts.odb
+channel-route: $(channel_build)/route.odb
+
+$(channel_build)/cts.hash: flow/ldm_channel/cts.tcl $(channel_common) $(channel_build)/place.odb FORCE
+	$(channel_hash)
+
+# Detailed routing is the only stage that is given 8 threads (make channel-route NUM_CORES=8).
+$(channel_build)/route.hash: flow/ldm_channel/route.tcl $(channel_common) $(channel_build)/cts.odb FORCE
+	$(channel_hash)

@@ -41,7 +41,7 @@ $(top_build)/synth.hash: $(top_config) constraints/ldm_top.func.sdc designs/ldm_
 
 $(top_synth): $(top_build)/synth.hash
 	rm -rf $(top_build)/synth
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(top_config) NUM_CORES=$(NUM_CORES) \
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(top_config) NUM_CORES=$(NUM_CORES) \
 	  CHANNEL_VIEWS=$(abspath $(TOP_VIEWS)) RESULTS_DIR=$(CURDIR)/$(top_build)/synth \
 	  LOG_DIR=$(CURDIR)/$(top_build)/synth/logs REPORTS_DIR=$(CURDIR)/$(top_build)/synth/reports \
 	  OBJECTS_DIR=$(CURDIR)/$(top_build)/synth/objects \

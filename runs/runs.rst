@@ -1,0 +1,85 @@
+Runs
+====
+
+Each row is one run of a flow or a testbench that decided something. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and the setup uncertainty, clocks ideal before the clock tree. Hold before the clock tree is not repaired and is listed only to show its size. Area is the standard-cell area without macros. The commit is the one whose inputs the run used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - inputs
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - P1
+     - ldm_channel
+     - 2 units, plan outline 1,690 x 1,655 um
+     - floorplan, global placement stopped (GPL-0301, 128.9% utilization)
+     -
+     -
+     -
+     -
+     -
+     - 867,938 (synthesis, before buffer removal)
+     - `first partition floorplan <p1_partition_outline.rst>`_
+   * - P2
+     - ldm_channel
+     - 2 units, outline 1,689.12 x 1,916.46 um
+     - placement
+     - 0.00 (+0.55 with ``scan_en`` held)
+     - 0
+     - -0.58
+     - not routed
+     - not routed
+     - 556,872
+     - `first partition floorplan <p1_partition_outline.rst>`_
+   * - B1
+     - both benches
+     - 2, 3 and 4 units
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - `distance units <b1_distance_units.rst>`_
+   * - P3
+     - ldm_channel
+     - 4 units, commit 804bcae, outline 1,689.12 x 2,044.98 um
+     - placement
+     - +0.05
+     - 0
+     - -0.39
+     - not routed
+     - not routed
+     - 657,771
+     - `placed levels <p3_placed_levels.rst>`_
+   * - T1
+     - ldm_top
+     - partition views without a clock tree
+     - placement
+     - -4.803
+     - -568.3
+     - -7.321
+     - not routed
+     - not routed
+     - 797,077
+     - `top views <t1_top_views.rst>`_
+   * - T2
+     - ldm_top
+     - partition views with a session-only tree, commit f526de1, die 6,916.32 x 2,333.36 um
+     - placement
+     - +0.427
+     - 0
+     - -0.494
+     - not routed
+     - not routed
+     - 791,940 (strip)
+     - `placed levels <p3_placed_levels.rst>`_
