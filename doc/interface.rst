@@ -354,7 +354,7 @@ Resets
 
 ``hresetn`` resets the AHB slave and the staging registers, and drops every request. The core domain keeps running on its applied banks. A copy in progress is abandoned.
 
-No port accepts a transfer while the logic behind it is in reset. An AHB transfer whose address phase is taken in the first cycle after ``hresetn`` rises, before the register file has left its synchronized reset, is held with ``hreadyout`` low and completed when the register file is out of reset. Both resets are asserted asynchronously and released through a synchronizer in their own domain. In ``test_mode`` the synchronizers are bypassed.
+No port accepts a transfer while the logic behind it is in reset. An AHB transfer whose address phase is taken in the first cycle after ``hresetn`` rises, before the register file has left its synchronized reset, is held with ``hreadyout`` low and completed when the register file is out of reset. Both resets are asserted asynchronously and released through a synchronizer in their own domain. With ``test_mode`` low, every core-domain port is idle until the third rising edge of ``core_clk`` after ``core_rst_n`` rises, which is the first edge at which the core logic runs, and ``dec_ready`` rises at that edge. In ``test_mode`` the synchronizers are bypassed.
 
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~

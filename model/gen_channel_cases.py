@@ -32,6 +32,12 @@ CONFIGS = [
     ("fine_nuc16_nuc16", 1, 1),
 ]
 
+# core and enhanced shifts of the sweep banks, which place the weighted LLRs of every lane on both sides
+# of saturation and of the rounding of negative values
+SWEEP_SHIFTS = [(3, 1), (6, 2), (8, 5), (10, 7), (12, 9), (13, 11), (15, 14), (18, 17)]
+SWEEP_FIRST = len(CONFIGS)
+CONFIGS += [(f"sweep_{core}_{enh}", 1, 2) for core, enh in SWEEP_SHIFTS]
+
 # small points, small cells and extreme shifts, so that the low bits of every distance reach the LLRs
 FINE = {
     6: {"span": 40, "point": 24, "csi": 7, "core_shift": 4, "enh_shift": 3},
@@ -56,6 +62,10 @@ BLOCKS = [
     ("f0", 6, "fine"),
     ("f1", 7, "fine"),
 ]
+BLOCKS += [(f"s{n}", SWEEP_FIRST + n, "sweep") for n in range(len(SWEEP_SHIFTS))]
+
+WEIGHT_CASES = ["positive saturated", "positive 31", "negative rounded to 32", "negative saturated",
+                "negative rounded", "negative exact"]
 
 
 def header(seed):
@@ -77,6 +87,8 @@ def make_configs(seed):
         rng = random.Random(seed * 100 + n)
         if n in FINE:
             bank = fine_bank(core_mod, enh_mod, FINE[n], rng)
+        elif n >= SWEEP_FIRST:
+            bank = sweep_bank(core_mod, enh_mod, SWEEP_SHIFTS[n - SWEEP_FIRST], rng)
         else:
             bank = model.calibrate(model.example_bank(core_mod, enh_mod, rng), rng)
         banks.append(bank)
@@ -118,6 +130,77 @@ def fine_block(rng, bank, fine):
     return model.Block(words=words, core_bits=core_bits, enh_bits=enh_bits, cells=samples)
 
 
+# with gc at zero the enhanced cell is the received cell times gr / 256, so gr sets the enhanced scale.
+# a raw LLR grows with the square of the scale, and a scale of 2^((shift + 3) / 2) puts the median
+# weighted LLR near saturation
+def sweep_scale(shift):
+    return min(1365.0, 2.0 ** ((shift + 3) / 2))
+
+
+def sweep_bank(core_mod, enh_mod, shifts, rng):
+    core_shift, enh_shift = shifts
+    gr = max(16, min(4095, round(256 * 2.0 ** ((enh_shift - core_shift) / 2))))
+    core_scale = sweep_scale(core_shift)
+    enh_scale = min(2047.0, core_scale * gr / 256)
+
+    def point(scale):
+        return (rng.randint(0, int(scale)), rng.randint(0, int(scale)))
+
+    bank = model.example_bank(core_mod, enh_mod, rng)
+    bank.core_points = [point(core_scale) for _ in range(4)]
+    bank.enh_points = [point(enh_scale) for _ in range(16)]
+    bank.gc = 0
+    bank.gr = gr
+    bank.core_shift = core_shift
+    bank.enh_shift = enh_shift
+    return bank
+
+
+def sweep_block(rng, bank):
+    top = min(2047, int(1.5 * sweep_scale(bank.core_shift)))
+    cells = bank.cells
+    core_bits = [[rng.getrandbits(1) for _ in range(bank.core_bits)] for _ in range(cells)]
+    enh_bits = [[rng.getrandbits(1) for _ in range(bank.enh_bits)] for _ in range(cells)]
+    samples = []
+    words = []
+    for r in range(cells):
+        i, q, csi = rng.randint(-top, top), rng.randint(-top, top), rng.randint(0, 63)
+        samples.append((i, q, csi))
+        words.append(model.cell_word(i, q, csi, r == 0, r == cells - 1))
+    return model.Block(words=words, core_bits=core_bits, enh_bits=enh_bits, cells=samples)
+
+
+def weight_case(raw, csi, shift):
+    product = abs(raw) * csi
+    quotient = product >> shift
+    inexact = product % (1 << shift) != 0
+    if raw > 0:
+        return 0 if quotient >= 32 else 1 if quotient == 31 else None
+    if raw < 0:
+        if quotient >= 32:
+            return 3
+        if quotient == 31:
+            return 2 if inexact else None
+        return 4 if inexact else 5
+    return None
+
+
+def weight_cases(block, bank):
+    core = [0] * len(WEIGHT_CASES)
+    enh = [[0] * len(WEIGHT_CASES) for _ in range(bank.enh_bits)]
+    for (i, q, csi), bits in zip(block.cells, block.core_bits):
+        for raw in model.raw_llrs(i, q, bank.core_points, bank.core_bits):
+            case = weight_case(raw, csi, bank.core_shift)
+            if case is not None:
+                core[case] += 1
+        ci, cq = model.cancel(i, q, bits, bank)
+        for lane, raw in enumerate(model.raw_llrs(ci, cq, bank.enh_points, bank.enh_bits)):
+            case = weight_case(raw, csi, bank.enh_shift)
+            if case is not None:
+                enh[lane][case] += 1
+    return core, enh
+
+
 def set_marks(word, first, last):
     return (word & 0x3FFFFFFF) | (int(first) << 30) | (int(last) << 31)
 
@@ -134,6 +217,8 @@ def make_block(index, config, variant, bank, seed):
 
     if variant == "fine":
         block = fine_block(rng, bank, FINE[config])
+    elif variant == "sweep":
+        block = sweep_block(rng, bank)
     else:
         block = model.make_block(rng, bank)
     expected = model.expected_block(block, bank)
@@ -272,13 +357,16 @@ def make_plans(blocks):
     plan.block("f0")
     plan.load(7)
     plan.block("f1")
+    for n in range(len(SWEEP_SHIFTS)):
+        plan.load(SWEEP_FIRST + n)
+        plan.block(f"s{n}")
     plans["fine"] = plan
 
     return plans
 
 
 def report(blocks, banks):
-    for (name, config, _), block in zip(BLOCKS, blocks):
+    for (name, config, variant), block in zip(BLOCKS, blocks):
         if "model" not in block:
             continue
         cells, expected = block["model"]
@@ -286,9 +374,12 @@ def report(blocks, banks):
         enh = model.sign_agreement(expected.enh_llrs, cells.enh_bits)
         llrs = [abs(v) for cell in expected.enh_llrs for v in cell]
         saturated = sum(v == 31 for v in llrs) / len(llrs)
-        print(f"{name:6s} {CONFIGS[config][0]:12s} cells {len(block['cells']):5d} "
+        print(f"{name:6s} {CONFIGS[config][0]:16s} cells {len(block['cells']):5d} "
               f"core beats {len(block['core']):5d} enh beats {len(block['enh']):5d} "
               f"sign agreement {core:.3f} / {enh:.3f} enh saturated {saturated:.2f}")
+        if variant == "sweep":
+            core_cases, enh_cases = weight_cases(cells, banks[config])
+            print(f"       weighting cases, core {core_cases}, enhanced lanes {enh_cases}")
 
 
 def main():
@@ -301,6 +392,11 @@ def main():
     blocks = [make_block(n, config, variant, banks[config], args.seed)
               for n, (_, config, variant) in enumerate(BLOCKS)]
     plans = make_plans(blocks)
+    for (name, config, variant), block in zip(BLOCKS, blocks):
+        if variant == "sweep":
+            core_cases, enh_cases = weight_cases(block["model"][0], banks[config])
+            if 0 in core_cases or any(0 in lane for lane in enh_cases):
+                raise SystemExit(f"{name}: a weighting case is missing in some lane")
 
     write_hex(args.out / "configs.hex", config_words, 6, args.seed)
     info = [word for block in blocks for word in block_info(block)]

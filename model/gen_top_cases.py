@@ -28,7 +28,18 @@ CONFIGS = [
     ("nq", 1, 0),
     ("nn", 1, 1),
     ("zero", 0, 0),
+    ("cu", 1, 1),
+    ("cm", 1, 1),
+    ("cq", 1, 0),
 ]
+
+# gc, gr and the 16-nuc core levels of the cancel corners. unity gains leave no remainder in any
+# scaled point, while a gain of 0.75 leaves one only on the level that is not a multiple of four
+CANCEL_CORNERS = {
+    "cu": (2048, 256, (400, 1200)),
+    "cm": (1536, 4000, (380, 1151)),
+    "cq": (1536, 4000, (380, 1151)),
+}
 
 # z0 reuses the cells and codeword of qq0 under the all-zero staging registers
 BLOCKS = [
@@ -39,21 +50,22 @@ BLOCKS = [
     ("nq0", "nq"), ("nq1", "nq"),
     ("nn0", "nn"), ("nn1", "nn"),
     ("z0", "zero"),
+    ("cu0", "cu"), ("cm0", "cm"), ("cm1", "cm"), ("cq0", "cq"),
 ]
 
 # test order and channel lists follow the bench's test numbers
 TESTS = [
     ("workload", [[f"w{(c + k) % 5}" for k in range(8)] for c in range(4)]),
-    ("modulations", [["qq0", "nq0"], ["q16", "nn0"], ["q64"], ["v0", "nq1"]]),
+    ("modulations", [["qq0", "nq0"], ["q16", "nn0"], ["q64", "cu0"], ["v0", "nq1"]]),
     ("apply", [["nq0", "nq1"], ["nq1", "q16", "nn0", "nq0"], ["nn0", "nn1"], ["nn1"]]),
-    ("core_reset", [["nq0", "nq1", "nq0", "nq1"], ["nn0", "nn1", "nn0", "nn1"],
-                    ["nn0", "nn1", "nq0", "nq1"], ["nq0", "nq1", "nq0", "nn1"]]),
+    ("core_reset", [["nq0", "nq1", "nq0", "w1", "nq1"], ["nn0", "nn1", "nn0", "nn1", "nn0"],
+                    ["nn0", "nn1", "nq0", "nq1", "nq0"], ["nq0", "nq1", "nq0", "nn1", "nn0"]]),
     ("fabric_reset", [["nq0", "nq1", "nq0"], ["nq1", "nq0", "v0", "z0"],
                       ["nn0", "nn1", "nq0", "nn0"], ["nn1", "nn0", "nn1"]]),
     ("first_access", [["nq0"], [], [], []]),
-    ("stall", [["nq0"], ["nn0"], ["nq1"], ["nn1"]]),
+    ("stall", [["cm0"], ["cq0"], ["cm1"], ["cq0"]]),
     ("fill", [["qq1", "qq0", "qq1"], ["qq0", "qq1", "qq0"],
-              [], []]),
+              ["qq1", "qq0", "qq1"], ["qq0", "qq1", "qq0"]]),
     ("errors", [["nq0", "nn0"], ["nq0", "nq1"], ["nn0", "nn1"], ["nn1", "nn0"]]),
 ]
 
@@ -76,8 +88,14 @@ def make_banks(seed):
         if name == "zero":
             continue
         rng = random.Random(seed * 100 + n)
-        scale = 0.9 if name == "v" else 1.0
-        banks[name] = model.calibrate(model.example_bank(core_mod, enh_mod, rng, scale), rng)
+        scale = {"v": 0.9, "cu": 0.35}.get(name, 1.0)
+        bank = model.example_bank(core_mod, enh_mod, rng, scale)
+        if name in CANCEL_CORNERS:
+            bank.gc, bank.gr, levels = CANCEL_CORNERS[name]
+            if levels:
+                bank.core_points = model.nuc16_points(*levels)
+                rng.shuffle(bank.core_points)
+        banks[name] = model.calibrate(bank, rng)
 
     # the reset value of every staging register, which is what an apply copies after hresetn
     banks["zero"] = model.Bank(core_mod=0, enh_mod=0, core_points=[(0, 0)] * 4,
@@ -167,9 +185,23 @@ def report(made):
             continue
         core = model.sign_agreement(expected.core_llrs, block.core_bits)
         enh = model.sign_agreement(expected.enh_llrs, block.enh_bits)
+        exact, inexact = scaled_remainders(block, bank)
         print(f"{name:4s} cells {len(block.words):5d} core beats {len(expected.core_beats):5d} "
               f"enh beats {len(expected.enh_beats):5d} shifts {bank.core_shift}/{bank.enh_shift} "
-              f"sign agreement {core:.3f} / {enh:.3f}")
+              f"sign agreement {core:.3f} / {enh:.3f} negated scaled points exact {exact} inexact {inexact}")
+
+
+def scaled_remainders(block, bank):
+    exact = inexact = 0
+    for bits in block.core_bits:
+        px, py = model.core_point(bits, bank)
+        for p in (px, py):
+            if p < 0:
+                if (-p * bank.gc) % 2048:
+                    inexact += 1
+                else:
+                    exact += 1
+    return exact, inexact
 
 
 def main():
@@ -180,6 +212,10 @@ def main():
 
     banks = make_banks(args.seed)
     made, descriptors, cells, core, enh, decoded = make_blocks(banks, args.seed)
+    for name in ("cu0", "cm0", "cm1", "cq0"):
+        exact, inexact = scaled_remainders(made[name]["block"], made[name]["bank"])
+        if exact == 0 or (name != "cu0" and inexact == 0):
+            raise SystemExit(f"{name}: the cancel corner lacks a rounding case")
 
     write_hex(args.out / "configs.hex", config_records(banks), 8, args.seed)
     write_hex(args.out / "blocks.hex", descriptors, 8, args.seed)

@@ -12,6 +12,8 @@ module ldm_top_tb;
   localparam int PLAN_ENTRIES = 16;
   localparam int NONE = 255;
   localparam int DECODE_LATENCY = 64;
+  localparam int RELEASE_EDGES = 3;
+  localparam int PULSE_BEAT = 200;
   localparam int MAX_ERRORS = 20;
   localparam real HCLK_PERIOD_NS = 20.0;
   localparam real HCLK_OFFSET_NS = 3.3;
@@ -59,7 +61,12 @@ module ldm_top_tb;
   logic hclk;
   logic core_rst_n;
   logic hresetn;
+  logic test_mode;
   longint cycle;
+
+  // a core reset as the bench sees it at a rising edge, which includes a pulse that fell between two edges
+  bit reset_pulse;
+  wire core_in_reset = !core_rst_n || reset_pulse;
 
   initial begin
     core_period_ns = 11.574;
@@ -146,7 +153,7 @@ module ldm_top_tb;
     .hrdata(hrdata),
     .hresp(hresp),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(10'd0),
     .scan_out(scan_out)
   );
@@ -157,9 +164,9 @@ module ldm_top_tb;
   logic [31:0] blocks [0:511];
   logic [7:0] plans [0:1023];
   logic [31:0] cells [0:131071];
-  logic [47:0] core_beats [0:32767];
-  logic [47:0] enh_beats [0:65535];
-  logic [63:0] decoded [0:4095];
+  logic [47:0] core_beats [0:65535];
+  logic [47:0] enh_beats [0:131071];
+  logic [63:0] decoded [0:8191];
 
   initial begin
     $readmemh("tests/cases/top/configs.hex", configs);
@@ -286,6 +293,8 @@ module ldm_top_tb;
   bit source_active [CHANNELS];
   int source_index [CHANNELS];
   int pause_at [CHANNELS];
+  int cell_spacing [CHANNELS];
+  int spacing_left [CHANNELS];
   longint cells_taken [CHANNELS];
   int cell_refused [CHANNELS];
   longint last_cell_cycle [CHANNELS];
@@ -299,10 +308,12 @@ module ldm_top_tb;
   longint enh_done_cycle [CHANNELS][$];
 
   codeword_t return_queue [$];
+  int return_pick;
   int return_beat;
   int codewords_returned;
   int strays_returned;
   bit dec_hold;
+  bit dec_hold_channel [CHANNELS];
   int dec_gap;
 
   bit stall_enable;
@@ -325,6 +336,8 @@ module ldm_top_tb;
       source_active[c] = 1'b0;
       source_index[c] = 0;
       pause_at[c] = -1;
+      cell_spacing[c] = 0;
+      spacing_left[c] = 0;
       cells_taken[c] = 0;
       cell_refused[c] = 0;
       last_cell_cycle[c] = 0;
@@ -333,6 +346,7 @@ module ldm_top_tb;
       enh_position[c] = 0;
       enh_done[c] = 0;
       applied_config[c] = -1;
+      dec_hold_channel[c] = 1'b0;
     end
     cell_valid = '0;
     core_llr_ready = 1'b0;
@@ -340,6 +354,7 @@ module ldm_top_tb;
     dec_data = 64'd0;
     dec_tag = 2'd0;
     dec_valid = 1'b0;
+    return_pick = 0;
     return_beat = 0;
     codewords_returned = 0;
     strays_returned = 0;
@@ -396,15 +411,17 @@ module ldm_top_tb;
 
   always @(posedge core_clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (!core_rst_n) begin
+      if (core_in_reset) begin
         cell_valid[c] <= 1'b0;
         source_active[c] = 1'b0;
         source_index[c] = 0;
         cell_queue[c].delete();
         cell_refused[c] = 0;
+        spacing_left[c] = 0;
       end else if (cell_valid[c] && cell_ready[c]) begin
         cells_taken[c]++;
         cell_refused[c] = 0;
+        spacing_left[c] = cell_spacing[c];
         if (source_index[c] == 0 && source_item[c].block >= 0)
           block_started(c, source_item[c].block);
         source_index[c]++;
@@ -416,6 +433,8 @@ module ldm_top_tb;
         cell_valid[c] <= 1'b0;
       end else if (cell_valid[c]) begin
         cell_refused[c]++;
+      end else if (spacing_left[c] > 0) begin
+        spacing_left[c]--;
       end else begin
         if (!source_active[c] && cell_queue[c].size() != 0) begin
           source_item[c] = cell_queue[c].pop_front();
@@ -502,7 +521,7 @@ module ldm_top_tb;
   endtask
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (core_in_reset) begin
       for (int c = 0; c < CHANNELS; c++) begin
         core_queue[c].delete();
         enh_queue[c].delete();
@@ -541,35 +560,40 @@ module ldm_top_tb;
 
   always @(posedge core_clk) begin
     bit presenting;
-    if (!core_rst_n) begin
+    if (core_in_reset) begin
       dec_valid <= 1'b0;
       return_queue.delete();
+      return_pick = 0;
       return_beat = 0;
       dec_gap = 0;
+      for (int c = 0; c < CHANNELS; c++)
+        dec_hold_channel[c] = 1'b0;
     end else begin
       presenting = dec_valid;
       if (dec_valid && dec_ready) begin
         presenting = 1'b0;
         return_beat++;
         if (return_beat == CODEWORD_BEATS) begin
-          if (return_queue[0].block < 0)
+          if (return_queue[return_pick].block < 0)
             strays_returned++;
           else
             codewords_returned++;
-          void'(return_queue.pop_front());
+          return_queue.delete(return_pick);
           return_beat = 0;
         end
         if (stall_enable && $urandom_range(9) == 0)
           dec_gap = stall_length();
       end
       if (!presenting) begin
+        if (return_beat == 0)
+          return_pick = next_return();
         if (dec_gap > 0) begin
           dec_gap--;
           dec_valid <= 1'b0;
-        end else if (return_queue.size() != 0 && !dec_hold && cycle >= return_queue[0].ready_cycle) begin
+        end else if (return_pick >= 0 && !dec_hold && cycle >= return_queue[return_pick].ready_cycle) begin
           dec_valid <= 1'b1;
-          dec_tag <= 2'(return_queue[0].channel);
-          dec_data <= codeword_beat(return_queue[0], return_beat);
+          dec_tag <= 2'(return_queue[return_pick].channel);
+          dec_data <= codeword_beat(return_queue[return_pick], return_beat);
         end else begin
           dec_valid <= 1'b0;
         end
@@ -577,9 +601,18 @@ module ldm_top_tb;
     end
   end
 
+  // the oldest codeword of a channel that is not withheld, which keeps each channel's order
+  function automatic int next_return();
+    foreach (return_queue[i])
+      if (!dec_hold_channel[return_queue[i].channel])
+        return i;
+    return -1;
+  endfunction
+
   // a stray codeword presented at once, for an access in the first cycle after a core reset
   task automatic present_stray_now(int c);
     return_queue.push_back('{channel: c, block: -1, ready_cycle: 0});
+    return_pick = return_queue.size() - 1;
     return_beat = 0;
     dec_tag <= 2'(c);
     dec_data <= {$urandom, $urandom};
@@ -602,7 +635,7 @@ module ldm_top_tb;
   // llr readies
 
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (core_in_reset) begin
       core_llr_ready <= 1'b0;
       enh_llr_ready <= 1'b0;
     end else begin
@@ -646,7 +679,7 @@ module ldm_top_tb;
   end
 
   always @(posedge core_clk) begin
-    if (!core_rst_n && cycle > 2) begin
+    if (core_in_reset && cycle > 2) begin
       if (cell_ready != '0)
         fail($sformatf("cell_ready %b during core reset", cell_ready));
       if (core_llr_valid !== 1'b0 || enh_llr_valid !== 1'b0)
@@ -655,7 +688,7 @@ module ldm_top_tb;
         fail("dec_ready during core reset");
       previous_core_valid <= 1'b0;
       previous_enh_valid <= 1'b0;
-    end else if (core_rst_n) begin
+    end else if (!core_in_reset) begin
       if (previous_core_valid && !previous_core_ready
           && (core_llr_valid !== 1'b1 || {core_llr_tag, core_llr_data} !== previous_core))
         fail("core llr beat changed or dropped before it was taken");
@@ -671,6 +704,78 @@ module ldm_top_tb;
       previous_enh_ready <= enh_llr_ready;
       previous_enh <= {enh_llr_tag, enh_llr_data};
     end
+  end
+
+  // release of core_rst_n, checked edge by edge
+
+  int release_edge;
+  initial release_edge = RELEASE_EDGES + 2;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      release_edge = 0;
+    end else if (release_edge <= RELEASE_EDGES) begin
+      release_edge++;
+      if (test_mode)
+        release_edge = RELEASE_EDGES + 2;
+      else if (release_edge <= RELEASE_EDGES && (cell_ready != '0 || core_llr_valid || enh_llr_valid || dec_ready))
+        fail($sformatf("core port active after edge %0d following the rise of core_rst_n: cell_ready %b llr valid %b %b dec_ready %b",
+                       release_edge - 1, cell_ready, core_llr_valid, enh_llr_valid, dec_ready));
+      else if (release_edge > RELEASE_EDGES && dec_ready !== 1'b1)
+        fail($sformatf("dec_ready did not rise at edge %0d after core_rst_n rose", RELEASE_EDGES));
+    end
+  end
+
+  // a channel's cell_ready stays low from a core reset until an apply of that channel. a request that
+  // is still open at the reset is served after it, and a request counts as closed once STATUS shows it done
+
+  bit apply_open [CHANNELS];
+  bit apply_seen [CHANNELS];
+  bit monitor_phase;
+  bit monitor_write;
+  logic [11:0] monitor_address;
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      apply_open[c] = 1'b0;
+      apply_seen[c] = 1'b0;
+    end
+    monitor_phase = 1'b0;
+    monitor_write = 1'b0;
+    monitor_address = '0;
+  end
+
+  always @(posedge hclk or negedge hresetn) begin
+    int c;
+    if (!hresetn) begin
+      monitor_phase = 1'b0;
+      for (int n = 0; n < CHANNELS; n++)
+        apply_open[n] = 1'b0;
+    end else if (hready) begin
+      c = int'(monitor_address[11:8]);
+      if (monitor_phase && !hresp && monitor_address[7:0] == CTRL && c < CHANNELS) begin
+        if (monitor_write && hwdata[0]) begin
+          apply_open[c] = 1'b1;
+          apply_seen[c] = 1'b1;
+        end
+        if (!monitor_write && !hrdata[0])
+          apply_open[c] = 1'b0;
+      end
+      monitor_phase = hsel && htrans[1];
+      monitor_write = hwrite;
+      monitor_address = haddr;
+    end
+  end
+
+  always @(negedge core_rst_n) begin
+    for (int c = 0; c < CHANNELS; c++)
+      apply_seen[c] = apply_open[c];
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_in_reset)
+      for (int c = 0; c < CHANNELS; c++)
+        if (cell_ready[c] && !apply_seen[c])
+          fail($sformatf("cell_ready high on channel %0d, which has not been applied since the core reset", c));
   end
 
   // ahb bus, where hready follows this slave in its data phase and another slave otherwise
@@ -1019,6 +1124,10 @@ module ldm_top_tb;
     join
   endtask
 
+  function automatic bit channel_drained(int c);
+    return channel_idle(c) && core_queue[c].size() == 0 && enh_queue[c].size() == 0;
+  endfunction
+
   function automatic bit all_drained();
     for (int c = 0; c < CHANNELS; c++)
       if (!channel_idle(c) || core_queue[c].size() != 0 || enh_queue[c].size() != 0)
@@ -1038,9 +1147,9 @@ module ldm_top_tb;
 
   // resets
 
-  function automatic bit near_hclk_edge();
+  function automatic bit near_hclk_edge(real ahead = 0.0);
     real phase;
-    phase = $realtime - HCLK_OFFSET_NS - HCLK_PERIOD_NS / 2.0;
+    phase = $realtime + ahead - HCLK_OFFSET_NS - HCLK_PERIOD_NS / 2.0;
     phase = phase - HCLK_PERIOD_NS * $floor(phase / HCLK_PERIOD_NS);
     return phase < 2.0 || phase > HCLK_PERIOD_NS - 2.0;
   endfunction
@@ -1068,6 +1177,31 @@ module ldm_top_tb;
     repeat (cycles) @(posedge hclk);
     #2;
     hresetn = 1'b1;
+  endtask
+
+  // only test_mode passes a pulse that falls between two rising edges straight to the core logic. it stays
+  // set until the synchronizer, which the pulse also cleared, has filled again. the task returns at the
+  // falling edge after the first rising edge out of reset, away from a rising hclk edge
+  task automatic core_reset_pulse();
+    test_mode = 1'b1;
+    @(negedge core_clk);
+    while (near_hclk_edge(core_period_ns))
+      @(negedge core_clk);
+    #(core_period_ns * 0.1);
+    core_rst_n = 1'b0;
+    reset_pulse = 1'b1;
+    #(core_period_ns * 0.2);
+    core_rst_n = 1'b1;
+    after_core_reset();
+    @(posedge core_clk);
+    @(negedge core_clk);
+    reset_pulse = 1'b0;
+    fork
+      begin
+        repeat (4) @(negedge core_clk);
+        test_mode = 1'b0;
+      end
+    join_none
   endtask
 
   task automatic after_core_reset();
@@ -1184,6 +1318,8 @@ module ldm_top_tb;
 
   task automatic test_core_reset();
     int waiting;
+    int pulsed;
+    int staged_position [3] = '{3, 0, 2};
     cycle_limit = 300000;
     apply_all_channels(0);
     run_all_channels(0, 0);
@@ -1250,13 +1386,37 @@ module ldm_top_tb;
     ahb_execute(1'b1);
     ahb_lock.put(1);
 
+    // channels 1 and 2 apply what their staging registers kept, and channel 0 changes to a 64-nuc
+    // enhanced configuration for the pulse below
     apply_wait(3);
     applied_config[3] = block_config(plan_block(3, 3));
+    stage_config(0, block_config(plan_block(0, 3)));
     for (int c = 0; c < 3; c++) begin
       apply_start(c);
       apply_wait(c);
-      applied_config[c] = block_config(plan_block(c, c == 2 ? 2 : 0));
+      applied_config[c] = block_config(plan_block(c, staged_position[c]));
       send_item(c, plan_block(c, 3));
+    end
+
+    // a core reset pulse between two edges in test_mode while channel 0 demaps 64-nuc enhanced cells,
+    // with a cell and a codeword at the first edge after it
+    pulsed = plan_block(0, 3);
+    while (!(enh_queue[0].size() != 0 && enh_queue[0][0] == pulsed && enh_position[0] >= PULSE_BEAT))
+      @(posedge core_clk);
+    core_reset_pulse();
+    present_block_now(1, plan_block(1, 4));
+    present_stray_now(2);
+    repeat (20) @(posedge hclk);
+    for (int c = 0; c < CHANNELS; c++)
+      reg_check(register(c, STATUS), 32'd0, 32'h3);
+    wait_strays(2);
+    stage_config(0, block_config(plan_block(0, 4)));
+    for (int c = 0; c < CHANNELS; c++) begin
+      apply_start(c);
+      apply_wait(c);
+      applied_config[c] = block_config(plan_block(c, 4));
+      if (c != 1)
+        send_item(c, plan_block(c, 4));
     end
     wait_drained();
   endtask
@@ -1369,8 +1529,8 @@ module ldm_top_tb;
     stall_enable = 1'b0;
   endtask
 
-  // the decoder withholds codewords until the cell buffers of channels 0 and 1 are full,
-  // then drains them
+  // the decoder withholds codewords until every channel's cell buffer is full. channels 0 and 1 then
+  // drain, which wraps their rings, while channels 2 and 3 stay full until a core reset ends the test
   task automatic test_fill();
     int count [CHANNELS];
     int whole;
@@ -1387,13 +1547,18 @@ module ldm_top_tb;
         send_item(c, plan_block(c, k));
     end
 
+    // the last cells before the ring is full come with an idle cycle between them, so that the last
+    // place is also offered in a cycle that follows no transfer
     full = 1'b0;
     while (!full) begin
       @(posedge core_clk);
       full = 1'b1;
-      for (int c = 0; c < CHANNELS; c++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (cells_taken[c] >= RING_CELLS - 32)
+          cell_spacing[c] = 1;
         if (count[c] != 0 && cell_refused[c] < 1500)
           full = 1'b0;
+      end
     end
     for (int c = 0; c < CHANNELS; c++) begin
       if (count[c] == 0)
@@ -1405,19 +1570,33 @@ module ldm_top_tb;
         whole++;
       end
       $display("channel %0d: %0d cells taken with the decoder withheld at cycle %0d", c, cells_taken[c], cycle);
-      if (cells_taken[c] < total || cells_taken[c] > RING_CELLS + 2)
-        fail($sformatf("channel %0d took %0d cells before cell_ready stayed low, expected %0d to %0d",
-                       c, cells_taken[c], total, RING_CELLS + 2));
+      if (cells_taken[c] != RING_CELLS)
+        fail($sformatf("channel %0d took %0d cells before cell_ready stayed low, the ring holds %0d",
+                       c, cells_taken[c], RING_CELLS));
       if (core_done[c] != whole)
         fail($sformatf("channel %0d sent the core LLRs of %0d blocks, expected %0d", c, core_done[c], whole));
+      cell_spacing[c] = 0;
     end
 
+    dec_hold_channel[2] = 1'b1;
+    dec_hold_channel[3] = 1'b1;
     dec_hold = 1'b0;
-    wait_drained();
+    while (!channel_drained(0) || !channel_drained(1))
+      @(posedge core_clk);
     repeat (100) @(posedge core_clk);
-    for (int c = 0; c < CHANNELS; c++)
-      if (applied_config[c] >= 0 && !cell_ready[c])
+    for (int c = 0; c < 2; c++)
+      if (!cell_ready[c])
         fail($sformatf("channel %0d: cell_ready low with its buffer empty", c));
+    for (int c = 2; c < CHANNELS; c++)
+      if (cells_taken[c] != RING_CELLS || cell_ready[c])
+        fail($sformatf("channel %0d: %0d cells taken and cell_ready %b while its codewords are withheld",
+                       c, cells_taken[c], cell_ready[c]));
+
+    // core reset with two rings full
+    core_reset_assert();
+    after_core_reset();
+    repeat (20) @(posedge core_clk);
+    core_reset_release();
   endtask
 
   task automatic test_errors();
@@ -1535,6 +1714,8 @@ module ldm_top_tb;
   initial begin
     core_rst_n = 1'b0;
     hresetn = 1'b0;
+    test_mode = 1'b0;
+    reset_pulse = 1'b0;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
