@@ -83,3 +83,14 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - not routed
      - 791,940 (strip)
      - `placed levels <p3_placed_levels.rst>`_
+   * - M1
+     - both benches
+     - commit eb6e72f
+     - RTL simulation, mutation check
+     -
+     -
+     -
+     -
+     -
+     -
+     - `mutants <m1_mutants.rst>`_

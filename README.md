@@ -10,7 +10,7 @@ The design is not signed off. Both levels are placed at full size on their desig
 
 ## Targets and results
 
-Figures are from commit f526de1 and the runs named, which are recorded in [runs/runs.rst](runs/runs.rst). Timing before the clock tree has ideal clocks, 5% OCV and the setup uncertainty at the slow corner (1.08 V, 125 C).
+Layout figures are from commit f526de1 and bench figures from commit eb6e72f (the RTL is the same in both), in the runs named, which are recorded in [runs/runs.rst](runs/runs.rst). Timing before the clock tree has ideal clocks, 5% OCV and the setup uncertainty at the slow corner (1.08 V, 125 C).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -28,7 +28,7 @@ Figures are from commit f526de1 and the runs named, which are recorded in [runs/
 | static IR drop | 1.5% per level | not run | | open |
 | latency model against flat insertion | within 150 ps | no model yet | | open |
 | RTL coverage | 90% of lines and branches | passes at both levels | CI | met |
-| mutants | 26 of 30, 14 of 20 in control logic | partition passes (28 of 30); top 21 of 30 | CI | top open |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 19 of 20, top 26 of 30 and 19 of 20 | CI | met |
 
 `DISTANCE_UNITS` is 4. At 2 units the partition would be nearest its estimate (32,929 logic cells), but the top's throughput then misses its limit (25.3 cycles per cell at 2 units, 17.8 at 3, 12.83 at 4), because two reorder slots serve four channels. The partition lies well above its 17,000-cell estimate at every count, mainly in the datapath (exact distances, six CSI weightings a cycle and the cancel multipliers). See [runs/b1_distance_units.rst](runs/b1_distance_units.rst) and row 16 of the design review.
 
@@ -36,7 +36,7 @@ Figures are from commit f526de1 and the runs named, which are recorded in [runs/
 
 - Clock trees (shared root segment and H-tree at the top, the partition trunk), the partition latency model, hold repair with the delay cells at the SRAM data pins, scan stitching with lockup latches, routing, GDS and the hand-off views.
 - The whole `signoff run` at both levels. Its checks that need a routed database are listed in [signoff/pending](signoff/pending).
-- The top's mutants (21 of 30 caught against 26).
+- The top's mutants pass at exactly the bar (26 of 30). Of the four survivors, three change no output by the reasoning in [runs/m1_mutants.rst](runs/m1_mutants.rst) (not by a formal proof), and one (a stall condition in one channel's cancel unit) changes only when a tuple enters the stalled pipeline, which no port rule bounds.
 - RTL freeze is not declared.
 
 ## Layout of the repository
