@@ -94,3 +94,14 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      -
      -
      - `mutants <m1_mutants.rst>`_
+   * - P4
+     - ldm_channel
+     - commit 1ad724d, placed database of P3
+     - clock tree, detailed route, fill
+     - +0.59 (extracted)
+     - 0
+     - -0.04 (extracted)
+     - 0 (after the adjustments in the record)
+     - 0 (router check)
+     - 678,047 after the tree
+     - `first partition route <p4_partition_route.rst>`_

@@ -1,0 +1,311 @@
+set build $::env(CHANNEL_BUILD)
+read_db $build/place.odb
+source flow/ldm_channel/setup.tcl
+read_sdc constraints/ldm_channel.func.sdc
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set_wire_rc -clock -layer Metal5
+
+# macro geometry
+set die [$block getDieArea]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set channel_lx [$die xMin]
+set channel_ux [$die xMax]
+set band_ly [$die yMin]
+set band_uy [$die yMax]
+set macros [lmap cell [get_cells -filter "ref_name == $::env(SRAM_MACRO)"] { sta::sta_to_db_inst $cell }]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMax] < $middle_x} {
+    set channel_lx [expr {max($channel_lx, [$box xMax])}]
+  } else {
+    set channel_ux [expr {min($channel_ux, [$box xMin])}]
+  }
+  if {[$macro getOrient] eq "MX"} {
+    set band_ly [expr {max($band_ly, [$box yMax])}]
+  } else {
+    set band_uy [expr {min($band_uy, [$box yMin])}]
+  }
+}
+set trunk_x [expr {($channel_lx + $channel_ux) / 2}]
+set band_centre_y [expr {($band_ly + $band_uy) / 2}]
+
+# macro clock pins off the tree
+# The SRAM clock pins are taken off core_clk here and hung on the register tree after it is built,
+# because the tree builder would otherwise give them a macro tree of their own that clocks them early.
+set clock_port_net [$block findNet core_clk]
+set sram_clock_pins {}
+foreach macro $macros {
+  set pin [$macro findITerm A_CLK]
+  $pin disconnect
+  lappend sram_clock_pins $pin
+}
+
+# south channel trunk
+# Five sg13g2_buf_16 run from the clock pin up the middle of the south channel to the band centre,
+# about 250 um apart, and the last one drives every register and clock gate. Buffers and nets get
+# different names, because a SPEF reader takes a net's node for the pin of a like-named instance.
+set trunk_net $clock_port_net
+set trunk_buffers {}
+set stages 5
+for {set i 0} {$i < $stages} {incr i} {
+  set y [expr {round(15 * $dbu + ($band_centre_y - 15 * $dbu) * $i / ($stages - 1))}]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_16 -net [$trunk_net getName] \
+    -buffer_name clock_trunk -net_name clock_trunk \
+    -location [list [expr {$trunk_x / double($dbu)}] [expr {$y / double($dbu)}]]]]
+  $buffer rename clock_trunk_buffer_$i
+  lappend trunk_buffers $buffer
+  set trunk_net [[$buffer findITerm X] getNet]
+  $trunk_net rename clock_trunk_$i
+}
+detailed_placement
+foreach buffer $trunk_buffers {
+  $buffer setPlacementStatus FIRM
+  puts "trunk buffer [$buffer getName] at [lmap c [$buffer getLocation] { expr {$c / double($dbu)} }]"
+}
+
+# register tree
+# The tree is built of buffers other than the trunk's sg13g2_buf_16, because the tree builder skips a
+# net whose driver is one of its own buffers. The tap net and every gated clock are listed, since a
+# net behind a clock gate gets no tree unless it is named, and without the list the trunk would be
+# buffered again. The names go in as plain words, because the tree builder does not read the braces
+# of a Tcl list. Dummy loads are off, because the tree builder finds no layout for sg13g2_inv_4.
+set tree_nets [list [$trunk_net getName]]
+foreach cell [get_cells -filter "ref_name =~ sg13g2_*lgcp*"] {
+  lappend tree_nets [[[[sta::sta_to_db_inst $cell] findITerm GCLK] getNet] getName]
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_8 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 200 -dont_use_dummy_load
+
+# nets of the register tree
+# A net below the tap that leads only to clock gates belongs to the macro tree that the tree builder
+# makes for them, and is left out.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set parent [dict create [$trunk_net getName] ""]
+set pending [list $trunk_net]
+set register_nets {}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      dict set parent [$output getName] $net
+      lappend pending $output
+    } elseif {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      set up $net
+      while {$up ne "" && ![dict exists $register_nets [$up getName]]} {
+        dict set register_nets [$up getName] $up
+        set up [dict get $parent [$up getName]]
+      }
+    }
+  }
+}
+
+# mean register arrival
+proc late_arrival {pin} {
+  return [get_property [sta::find_pin [get_full_name $pin]] arrival_max_rise]
+}
+set arrivals {}
+foreach net [dict values $register_nets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
+      lappend arrivals [late_arrival [get_pins [$iterm getName]]]
+    }
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "register tree: %d nets, mean late arrival %.3f ns" [dict size $register_nets] $register_mean]
+
+# clock gates
+# The tree builder clocks the gates from a short macro tree of its own, which put the gated registers
+# about 0.7 ns ahead of the rest. Buffers go in ahead of that tree, one at a time, until the gated
+# registers' mean arrival comes within 0.1 ns of the others'.
+proc gated_mean {} {
+  set arrivals {}
+  foreach cell [get_cells -filter "ref_name =~ sg13g2_*lgcp*"] {
+    foreach iterm [[[[sta::sta_to_db_inst $cell] findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend arrivals [late_arrival [get_pins [$iterm getName]]]
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+foreach iterm [$trunk_net getITerms] {
+  if {[$iterm isInputSignal] && ![dict exists $register_nets [[[[$iterm getInst] findITerm X] getNet] getName]]} {
+    set gate_branch [get_pins [$iterm getName]]
+  }
+}
+set location [lmap c [[[$trunk_net getFirstOutput] getInst] getLocation] { expr {$c / double($dbu)} }]
+for {set i 0} {$i < 16 && $register_mean - [gated_mean] > 0.1} {incr i} {
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $gate_branch] \
+    -buffer_name clock_gate_delay -net_name clock_gate_net -location $location]
+  set gate_branch [get_pins [get_full_name $buffer]/A]
+  estimate_parasitics -placement
+}
+puts [format "clock gate branch: %d buffers, gated registers at %.3f ns" $i [gated_mean]]
+
+# macro clock pins on the register tree
+# Each SRAM clock pin goes onto the register tree net, within 250 um and with a free load, whose
+# driver's late arrival comes closest to the registers' mean.
+foreach pin $sram_clock_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_error 1e9
+  foreach net [dict values $register_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > 8} continue
+    lassign [[$driver getInst] getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > 250 * $dbu} continue
+    set error [expr {abs([late_arrival [get_pins [$driver getName]]] - $register_mean)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    error "no register tree net with a free load near [$pin getName]"
+  }
+  $pin connect $best
+  puts [format "%s on %s, %.3f ns from the mean" [$pin getName] [$best getName] $best_error]
+}
+global_connect
+detailed_placement
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc constraints/ldm_channel.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
+
+# setup repair
+repair_timing -setup -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+
+# delay cells at the macro data pins
+# The write data of a cell buffer macro needs more hold than any register, so its delay cells go
+# right at the pin edge, where they add no wire to the other loads of the driving net. An
+# sg13g2_dlygate4sd3_1 is counted at 0.5 ns, a little under its delay at the slow corner.
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
+set hold_margin 0.03
+set delay_per_cell 0.5
+set delay_cells 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(SRAM_MACRO)"] -filter "direction == input"] {
+  if {![string match *A_DIN* [get_name $pin]]} continue
+  set slack [get_property $pin slack_min]
+  if {$slack eq "INF" || $slack >= $hold_margin} continue
+  set count [expr {int(ceil(($hold_margin - $slack) / $delay_per_cell))}]
+  set iterm [sta::sta_to_db_pin $pin]
+  set macro [$iterm getInst]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set step [expr {[$macro getOrient] eq "MX" ? 22.0 : -22.0}]
+  set load $pin
+  for {set i 0} {$i < $count} {incr i} {
+    set cell [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [list $load] \
+      -buffer_name sram_hold -net_name sram_hold_net \
+      -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + $step}]]]
+    set load [get_pins [get_full_name $cell]/A]
+    incr delay_cells
+  }
+}
+puts "delay cells at macro data pins: $delay_cells"
+detailed_placement
+estimate_parasitics -placement
+
+# hold repair
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+write_db $build/cts.odb
+
+# reports
+estimate_parasitics -placement
+file mkdir $build/reports
+report_worst_slack -max > $build/reports/cts_slack.rpt
+report_tns -max >> $build/reports/cts_slack.rpt
+report_worst_slack -min >> $build/reports/cts_slack.rpt
+report_tns -min >> $build/reports/cts_slack.rpt
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+    > $build/reports/cts_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -format full_clock_expanded \
+    > $build/reports/cts_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/cts_electrical.rpt
+
+# insertion by sink group
+# Each figure is the midpoint of the early and late arrival of the rising edge at the clock pin.
+proc clock_arrivals {pins} {
+  set found {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set sides {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ core_clk \^ \(clock prop\)} [$path tag] -> corner]} {
+          dict lappend sides $corner [$path arrival]
+        }
+      }
+      $paths finish
+    }
+    dict for {corner times} $sides {
+      dict lappend found $corner [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2e-9}]
+    }
+  }
+  return $found
+}
+set group_pins [dict create registers {} sram {}]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict lappend group_pins [expr {[string match */A_CLK [get_full_name $pin]] ? "sram" : "registers"}] $pin
+}
+set report [open $build/reports/cts_insertion.rpt w]
+puts $report [format "%-10s %-6s %6s %7s %7s %7s" group corner sinks min mean max]
+dict for {group pins} $group_pins {
+  dict for {corner times} [clock_arrivals $pins] {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $report [format "%-10s %-6s %6d %7.3f %7.3f %7.3f" $group $corner [llength $times] \
+      [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+  }
+}
+close $report
+report_clock_skew -setup -scenes slow >> $build/reports/cts_insertion.rpt
+report_clock_skew -hold -scenes fast >> $build/reports/cts_insertion.rpt
+
+# hold cells against standard-cell area
+set hold_area 0.0
+set cell_area 0.0
+set hold_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $cells_before [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_cells
+  }
+}
+set report [open $build/reports/cts_hold_area.rpt w]
+puts $report [format "hold cells %d, %.0f um2 of %.0f um2 standard cells (%.2f%%)" \
+  $hold_cells $hold_area $cell_area [expr {100 * $hold_area / $cell_area}]]
+close $report
+utl::redirectFileBegin $build/reports/cts_area.rpt
+report_design_area
+report_cell_usage
+utl::redirectFileEnd

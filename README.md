@@ -6,7 +6,7 @@ Mouflon-SIC is the layered-division-multiplexing successive-cancellation demappe
 
 The placed top (run T2): the four partitions along the north edge and the south strip with the reorder SRAMs, coloured by placement density.
 
-The design is not signed off. Both levels are placed at full size on their designed floorplans. The clock trees, routing, GDS and the whole sign-off run are still to come.
+The design is not signed off. Both levels are placed at full size on their designed floorplans, and the partition has had a first, exploratory route. The top's clock tree and routing, GDS and the whole sign-off run are still to come.
 
 ## Targets and results
 
@@ -34,7 +34,8 @@ Layout figures are from commit f526de1 and bench figures from commit eb6e72f (th
 
 ## Open
 
-- Clock trees (shared root segment and H-tree at the top, the partition trunk), the partition latency model, hold repair with the delay cells at the SRAM data pins, scan stitching with lockup latches, routing, GDS and the hand-off views.
+- A first pass of the partition's clock tree and routing (run P4, [runs/p4_partition_route.rst](runs/p4_partition_route.rst)) routed with no router or antenna violation, setup +0.59 ns and hold -0.04 ns after extraction, but with 2.04 ns of insertion against the plan's 1.5 ns and logic in the macro channels. The placement changes it calls for (blockages over the channels, read registers at the SRAM pins) are not made yet.
+- The top's clock tree (shared root segment and H-tree), the partition latency model, scan stitching with lockup latches, routing of the top, GDS and the hand-off views.
 - The whole `signoff run` at both levels. Its checks that need a routed database are listed in [signoff/pending](signoff/pending).
 - The top's mutants pass at exactly the bar (26 of 30). Of the four survivors, three change no output by the reasoning in [runs/m1_mutants.rst](runs/m1_mutants.rst) (not by a formal proof), and one (a stall condition in one channel's cancel unit) changes only when a tuple enters the stalled pipeline, which no port rule bounds.
 - RTL freeze is not declared.
