@@ -1,7 +1,7 @@
 First partition route
 =====================
 
-Run P4 took the placed partition (run P3, commit 1ad724d for its inputs) through ``make channel-cts NUM_CORES=4`` and ``make channel-route NUM_CORES=8``: a clock trunk up the south channel, the tree, repair, global route, antenna repair, detailed route and fill. It is an exploratory first pass. ``signoff`` was not run on it.
+Run P4 took the placed partition of run P3 through ``make channel-cts NUM_CORES=4`` and ``make channel-route NUM_CORES=8``: a clock trunk up the south channel, the tree, repair, global route, antenna repair, detailed route and fill. It is an exploratory first pass. ``signoff`` was not run on it.
 
 Clock tree. Five ``sg13g2_buf_16`` form the trunk from the south edge to the band centre (tap at 0.71 ns, slow, late), and the tree builder did the rest with clusters of 8 and 200 um between buffers. The 44 clock gates came out on an early branch of their own, so six buffers were put ahead of it. The SRAM clock pins were taken off before the tree and hung afterwards on the leaf net nearest the register mean. 77 delay cells went to the ``A_DIN`` pin edges, fewer than the plan's two a pin, because most write data already met hold.
 

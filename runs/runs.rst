@@ -96,7 +96,7 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - `mutants <m1_mutants.rst>`_
    * - P4
      - ldm_channel
-     - commit 1ad724d, placed database of P3
+     - commit 8384481 (its stage scripts), placed database of P3
      - clock tree, detailed route, fill
      - +0.59 (extracted)
      - 0
