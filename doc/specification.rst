@@ -395,6 +395,8 @@ The strip height follows from the top's cell area at 54%. The top is register-he
 
 If the floor binds, the strip stays at the floor and the utilization miss is listed with its figure. The outline becomes a goal on ``die_area_um2`` at RTL freeze.
 
+As built, the strip is sized for 43% when finished, and the 54% target is listed as a miss. The synthesized top has 0.68 mm2 of cells with its flops counted as scan flops, and the tree, the repair and the hold buffers added 27% up to the final database of run T3, so 54% would give a strip of about 261 um. Above the macro row only Metal3 and Metal5 run along the strip, and the first global route of such a placement overflowed by 7,572 (run T4). Placed at 44% to 50% it overflowed by 630 to 8,627. The strip of 325.08 um overflowed by 166 at placement, as run T3's placement at 40% did (175), and run T3 routed clean. The partitions' height also follows their routed outline (2,052.54 um), so the die is 6,916.32 x 2,405.18 um, taller than planned.
+
 Pins and layers
 ~~~~~~~~~~~~~~~
 

@@ -14,7 +14,7 @@ top_settings := $(shell sed -n 's/^export \([A-Z_]*\) = \([^$$]*\)$$/\1="\2"/p' 
 top_openroad = env $(top_settings) TOP_BUILD=$(top_build) CHANNEL_VIEWS=$(TOP_VIEWS) \
   openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: top-synth top-floorplan top-scan top-grid top-place top-cts top-route top-final top-gds top-check top-clean
+.PHONY: top-synth top-floorplan top-scan top-grid top-place top-cts top-route top-eco top-final top-gds top-check top-clean
 
 top-synth: $(top_synth)
 top-floorplan: $(top_build)/floorplan.odb
@@ -23,6 +23,7 @@ top-grid: $(top_build)/pdn.odb
 top-place: $(top_build)/place.odb
 top-cts: $(top_build)/cts.odb
 top-route: $(top_build)/route.odb
+top-eco: $(top_build)/eco.odb
 top-final: $(top_build)/final/6_final.odb
 top-gds: $(top_build)/final/6_final.gds
 
@@ -67,7 +68,7 @@ $(top_build)/place.hash: flow/ldm_top/place.tcl flow/scan_stitch.tcl $(top_commo
 # The clock tree balances the top's sinks against the partition's latency model.
 top_latency := $(addprefix $(TOP_VIEWS)/ldm_channel_latency_,slow.txt fast.txt)
 
-$(top_build)/cts.hash: flow/ldm_top/cts.tcl $(top_common) $(top_latency) $(top_build)/place.odb FORCE
+$(top_build)/cts.hash: flow/ldm_top/cts.tcl flow/ldm_top/clock_procs.tcl $(top_common) $(top_latency) $(top_build)/place.odb FORCE
 	$(top_hash)
 
 $(top_build)/%.odb: $(top_build)/%.hash
@@ -79,7 +80,13 @@ $(top_build)/%.odb: $(top_build)/%.hash
 $(top_build)/route.hash: flow/ldm_top/route.tcl $(top_common) $(top_build)/cts.odb FORCE
 	$(top_hash)
 
-$(top_build)/final.hash: flow/ldm_top/final.tcl $(top_common) $(top_build)/route.odb FORCE
+# The ECO stage repairs the routed database on its extracted parasitics.
+$(top_build)/route.spef: $(top_build)/route.odb ;
+
+$(top_build)/eco.hash: flow/ldm_top/eco.tcl flow/ldm_top/clock_procs.tcl $(top_latency) $(top_common) $(top_build)/route.odb $(top_build)/route.spef FORCE
+	$(top_hash)
+
+$(top_build)/final.hash: flow/ldm_top/final.tcl $(top_common) $(top_build)/eco.odb FORCE
 	$(top_hash)
 
 $(top_build)/final/6_final.odb: $(top_build)/final.hash

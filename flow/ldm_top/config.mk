@@ -46,14 +46,22 @@ export MAX_ROUTING_LAYER = TopMetal1
 export SCAN_FLOP_CELLS = sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
 
 # placement
-export UTILIZATION_PCT = 54
+# The strip is sized for 43% when finished, not for the specification's 54%. Above the sram row only
+# Metal3 and Metal5 run along the strip, and placed at 44% to 54% the first global route overflowed
+# by 630 to 8,627 (run T4). Sized for 42% it overflowed by 166, as run T3's placement at 40% did
+# (175), which routed clean. The allowance for the tree, repair and hold buffers is run T3's growth
+# from synthesis to the final database (27%).
+export UTILIZATION_PCT = 43
 export STRIP_BELOW = ldm_channel
-export TREE_AND_REPAIR_PCT = 25
+export TREE_AND_REPAIR_PCT = 28
 export UTILIZATION_MARGIN_PCT = 5
 export PLACE_DENSITY = 0.62
 
 # clock tree
+# The lags are the mean arrivals of run T3 at sign-off less their estimate at the tree stage.
 export CLOCK_INSERTION_NS = 4.6
+export HTREE_ROUTED_LAG_NS = 0.37
+export TOP_TREE_ROUTED_LAG_NS = 0.21
 
 # routing
 # Metal3 is derated little, because across the reorder SRAM row only Metal5 is left for wires along
@@ -61,3 +69,8 @@ export CLOCK_INSERTION_NS = 4.6
 export ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.1
 export DETAILED_ROUTE_THREADS = 8
 export ROUTE_OVERFLOW_LIMIT = 5000
+
+# ECO on the routed database
+# Run T3's worst hrdata path read +0.39 ns at global route, -1.10 ns on the flow's extraction and
+# -2.00 ns at sign-off, whose extraction loads the strip's long wires more. The margin covers that gap.
+export ECO_SETUP_MARGIN = 1.0

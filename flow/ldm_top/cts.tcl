@@ -5,6 +5,7 @@ set_dont_use $never_added
 source $platform/setRC.tcl
 set_wire_rc -clock -layer Metal5
 set_propagated_clock [all_clocks]
+source flow/ldm_top/clock_procs.tcl
 
 # The kit's fanout limit of 8 is a library default, which repair does not read.
 set_max_fanout 8 [current_design]
@@ -15,90 +16,8 @@ set channels [instances_of ldm_channel]
 set srams [instances_of $sram_macro]
 
 # partition latency model
-proc read_latency_model {corner} {
-  set name $::views/ldm_channel_latency_$corner.txt
-  set file [open $name]
-  set lines [split [string trim [read $file]] "\n"]
-  close $file
-  lassign [lindex $lines 1] pin model_corner min mean max
-  if {[llength $lines] != 2 || [lindex $lines 0] ne "pin corner min_ns mean_ns max_ns"
-      || $pin ne "core_clk" || $model_corner ne $corner || ![string is double -strict $mean]} {
-    error "$name is not the clock latency model of core_clk at $corner"
-  }
-  return [dict create min $min mean $mean max $max]
-}
 set latency_model [dict create slow [read_latency_model slow] fast [read_latency_model fast]]
 puts "partition latency model: $latency_model"
-
-# clock arrivals
-# The midpoint of the early and late arrival of the rising edge at one corner leaves the derates out,
-# so that it compares with the latency model. The early or late arrival alone keeps them.
-proc clock_arrival {pin corner {side mid}} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {min {} max {}}
-  foreach path_side {min max} {
-    set paths [$vertex path_iterator rise $path_side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner] && $path_corner eq $corner} {
-        dict lappend times $path_side [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {![llength [dict get $times min]] || ![llength [dict get $times max]]} {
-    error "no clock arrival at [get_full_name $pin] at $corner"
-  }
-  set early [expr {[tcl::mathfunc::min {*}[dict get $times min]] / 1e-9}]
-  set late [expr {[tcl::mathfunc::max {*}[dict get $times max]] / 1e-9}]
-  return [dict get [dict create min $early max $late mid [expr {($early + $late) / 2}]] $side]
-}
-
-proc arrival_figures {pins corner} {
-  sta::worst_slack_cmd max
-  set times [lmap pin $pins { clock_arrival $pin $corner }]
-  return [list [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-    [tcl::mathfunc::max {*}$times]]
-}
-
-proc mean_arrival {pins corner} {
-  return [lindex [arrival_figures $pins $corner] 1]
-}
-
-# Every register, latch and macro clock pin below a clock net, with the buffers and gates on the way
-# to it, from the top of the tree down. Antenna diodes are no sinks.
-proc tree_paths {net {above {}}} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {$master eq "sg13g2_antennanp"} {
-      continue
-    } elseif {[string match sg13g2_buf_* $master]} {
-      set found [dict merge $found [tree_paths [[$inst findITerm X] getNet] [concat $above [list $inst]]]]
-    } elseif {[string match sg13g2_*lgcp* $master]} {
-      set found [dict merge $found [tree_paths [[$inst findITerm GCLK] getNet] [concat $above [list $inst]]]]
-    } else {
-      dict set found [$iterm getName] $above
-    }
-  }
-  return $found
-}
-
-# Each clock tree buffer and its output net get names of their own. They differ, because a SPEF
-# reader takes a net's node for the pin of a like-named instance.
-proc clock_buffer {name cell loads x y} {
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $loads \
-    -buffer_name ${name}_buffer -net_name $name -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]]]
-  $buffer rename ${name}_buffer
-  [[$buffer findITerm X] getNet] rename $name
-  return $buffer
-}
-
-proc input_of {buffer} {
-  return [get_pins [[$buffer findITerm A] getName]]
-}
 
 # floorplan geometry
 set port_box [[$block findBTerm core_clk] getBBox]
@@ -195,7 +114,94 @@ set fabric_gates [lmap iterm [$fabric_net getITerms] {
   if {![string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} continue
   $iterm getInst
 }]
-set tree_nets [list [$top_tap_net getName] [$fabric_net getName]]
+
+# clock gates at their registers
+# Placement leaves a gate near its enable logic, up to 1.3 mm from its registers, so each gate moves to
+# the centre of its registers before their tree is built.
+set moved {}
+foreach gate [concat $core_gates $fabric_gates] {
+  set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lrange [$iterm getAvgXY] 1 2
+  }]
+  if {![llength $sinks]} continue
+  set x [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / double([llength $sinks]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double([llength $sinks]))}]
+  lassign [$gate getLocation] old_x old_y
+  lappend moved [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+  $gate setLocation $x $y
+}
+detailed_placement
+puts [format "clock gates moved to their registers: %d, up to %.0f um" [llength $moved] [tcl::mathfunc::max 0 {*}$moved]]
+
+# spine of the top's branch
+# From the one tap, the tree builder served the 6.9 mm strip badly: a leaf at the centre drove a clock
+# gate 2.5 mm away, and the skid buffers behind it came 0.43 ns late at slow and 0.73 ns at fast. The
+# top's sinks are therefore split by position into eight bins along the strip. A tap at each bin's
+# centre drives its sinks, and a balanced binary spine joins the taps to the top's tap. Spans longer
+# than 600 um get a repeater at their middle on both sides, so that every path keeps the same buffers.
+# The tree builder then builds each bin on its own.
+set core_box [$block getCoreArea]
+set bins 8
+set bin_width [expr {[$core_box dx] / double($bins)}]
+set spine_y [expr {$tree_y - round(8 * $dbu)}]
+set bin_loads {}
+foreach iterm [$top_tap_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  set index [expr {min($bins - 1, max(0, int(($x - [$core_box xMin]) / $bin_width)))}]
+  dict lappend bin_loads $index [get_pins [$iterm getName]]
+}
+set level {}
+set bin_nets {}
+for {set index 0} {$index < $bins} {incr index} {
+  set x [expr {round([$core_box xMin] + ($index + 0.5) * $bin_width)}]
+  if {![dict exists $bin_loads $index]} {
+    lappend level [list "" $x]
+    continue
+  }
+  set tap [clock_buffer htree_top_bin$index $tree_cell [dict get $bin_loads $index] $x $spine_y]
+  lappend tree_buffers $tap
+  lappend bin_nets [[$tap findITerm X] getNet]
+  lappend level [list $tap $x]
+}
+set depth 0
+while {[llength $level] > 1} {
+  set next {}
+  foreach {first second} $level {
+    set x [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
+    set inputs {}
+    foreach child [list $first $second] side {left right} {
+      lassign $child node child_x
+      if {$node eq ""} continue
+      if {abs($child_x - $x) > 600 * $dbu} {
+        set node [clock_buffer htree_top_${depth}_[llength $next]_$side $tree_cell [list [input_of $node]] \
+          [expr {($child_x + $x) / 2}] $spine_y]
+        lappend tree_buffers $node
+      }
+      lappend inputs [input_of $node]
+    }
+    if {![llength $inputs]} {
+      lappend next [list "" $x]
+      continue
+    }
+    set node [clock_buffer htree_top_${depth}_[llength $next] $tree_cell $inputs $x $spine_y]
+    lappend tree_buffers $node
+    lappend next [list $node $x]
+  }
+  set level $next
+  incr depth
+}
+detailed_placement
+foreach buffer $tree_buffers {
+  $buffer setPlacementStatus FIRM
+}
+puts "top spine: [llength $bin_nets] bins, [dict values [dict map {index loads} $bin_loads { llength $loads }]] sinks"
+
+set tree_nets [list [$fabric_net getName]]
+foreach net $bin_nets {
+  lappend tree_nets [$net getName]
+}
 foreach gate [concat $core_gates $fabric_gates] {
   lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
@@ -249,38 +255,12 @@ estimate_parasitics -placement
 # model's mean insertion. Where the top's latest leaves come after that, shared buffers after the
 # split delay all four partitions alike. The latest leaves are taken at the 99th percentile, because
 # a single leaf with a long wire otherwise set the whole top 0.2 ns late.
-proc pin_arrival {corner} {
-  return [mean_arrival [lmap channel $::channels { get_pins [$channel getName]/core_clk }] $corner]
-}
-
-# Each group is the set of sinks on one leaf net, keyed by the net's driver, with their mean arrival.
-proc leaf_groups {paths corner} {
-  sta::worst_slack_cmd max
-  set members {}
-  dict for {name path} $paths {
-    dict lappend members [lindex $path end] [get_pins $name]
-  }
-  return [dict map {leaf pins} $members {
-    set times [lmap pin $pins { clock_arrival $pin $corner }]
-    list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $pins $times
-  }]
-}
-
-# Padding for a sink of its own goes at the sink, not at the leaf's driver, which can be a millimetre
-# away on a net that also feeds the tree.
-proc centre_of {pins} {
-  set points [lmap pin $pins { lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2 }]
-  return [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] / double($::dbu)}] \
-    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points] / double($::dbu)}]]
-}
-
-proc chain_ahead {loads cells cell location} {
-  for {set i 0} {$i < $cells} {incr i} {
-    set pad [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name clock_pad \
-      -net_name clock_pad_net -location $location]
-    lappend ::pads $pad
-    set loads [list [get_pins [get_full_name $pad]/A]]
-  }
+# Routed and extracted, run T3 reached the partition pins 0.37 ns and the top's own sinks 0.21 ns later
+# on average than estimated here. The targets allow for both.
+set pin_lag $::env(HTREE_ROUTED_LAG_NS)
+set top_lag $::env(TOP_TREE_ROUTED_LAG_NS)
+proc top_target {} {
+  return [expr {[pin_arrival slow] + $::pin_lag + $::model_mean - $::top_lag}]
 }
 
 set pad_cell sg13g2_buf_2
@@ -289,7 +269,7 @@ set model_mean [dict get $latency_model slow mean]
 set top_paths [tree_paths $top_tap_net [list $top_tap]]
 set leaf_means [lsort -real [lmap group [dict values [leaf_groups $top_paths slow]] { lindex $group 0 }]]
 set latest_leaf [lindex $leaf_means [expr {int(0.99 * ([llength $leaf_means] - 1))}]]
-set target [expr {[pin_arrival slow] + $model_mean}]
+set target [top_target]
 for {set i 0} {$i < 10 && $latest_leaf > $target} {incr i} {
   set split_loads [lmap iterm [[[$split findITerm X] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -298,64 +278,16 @@ for {set i 0} {$i < 10 && $latest_leaf > $target} {incr i} {
   set split_delay [clock_buffer htree_split_delay$i sg13g2_buf_8 $split_loads $split_x [expr {$tree_y + round(4 * $dbu)}]]
   lappend tree_buffers $split_delay
   estimate_parasitics -placement
-  set target [expr {[pin_arrival slow] + $model_mean}]
+  set target [top_target]
 }
 puts [format "top sinks: latest leaf %.3f ns, target %.3f ns at slow" $latest_leaf $target]
 
 # padding of the top's tree
-# Padding buffers go in from the top of the tree down, each ahead of the highest buffer or gate whose
-# leaves are all early by at least its delay, so that a whole branch shares them. The first ahead of
-# the tap is the branch's own delay. Above the leaves the count is rounded down, and at the leaves to
-# the nearest. Sinks on a net that also feeds the tree further down get theirs at their own pins, as
-# does a sink that is early against its own net by two delays or more. The delay of one buffer is
-# measured again after each pass.
+# The delay of one buffer is measured again after each pass.
 for {set pass 1} {$pass <= 5} {incr pass} {
   set top_paths [tree_paths $top_tap_net [list $top_tap]]
-  set groups [leaf_groups $top_paths slow]
-  set lack {}
-  set parent {}
-  set depth {}
-  set inner {}
-  dict for {name path} $top_paths {
-    set leaf_lack [expr {$target - [lindex [dict get $groups [lindex $path end]] 0]}]
-    set up ""
-    set level 0
-    foreach node $path {
-      if {![dict exists $lack $node] || $leaf_lack < [dict get $lack $node]} {
-        dict set lack $node $leaf_lack
-      }
-      if {$up ne ""} {
-        dict set inner $up 1
-      }
-      dict set parent $node $up
-      dict set depth $node [incr level]
-      set up $node
-    }
-  }
-  set added {}
   set pads {}
-  foreach node [lsort -command {apply {{a b} { expr {[dict get $::depth $a] - [dict get $::depth $b]} }}} [dict keys $lack]] {
-    set up [dict get $parent $node]
-    set above [expr {$up eq "" ? 0.0 : [dict get $added $up]}]
-    set need [expr {([dict get $lack $node] - $above) / $pad_delay}]
-    set cells [expr {max([dict exists $inner $node] ? int(floor($need)) : round($need), 0)}]
-    set input [expr {[string match *lgcp* [[$node getMaster] getName]] ? "CLK" : "A"}]
-    set location [lmap c [$node getLocation] { expr {$c / double($dbu)} }]
-    chain_ahead [list [get_pins [[$node findITerm $input] getName]]] $cells $pad_cell $location
-    dict set added $node [expr {$above + $cells * $pad_delay}]
-    if {[dict exists $groups $node]} {
-      lassign [dict get $groups $node] mean sinks times
-      foreach sink $sinks time $times {
-        if {[dict exists $inner $node]} {
-          set cells [expr {round(($target - $time - [dict get $added $node]) / $pad_delay)}]
-        } else {
-          set cells [expr {round(($mean - $time) / $pad_delay)}]
-          if {$cells < 2} continue
-        }
-        chain_ahead [list $sink] $cells $pad_cell [centre_of [list $sink]]
-      }
-    }
-  }
+  pad_early_branches $top_paths $target $pad_cell $pad_delay
   estimate_parasitics -placement
   puts [format "padding pass %d: %d buffers of %.3f ns" $pass [llength $pads] $pad_delay]
   if {![llength $pads]} break
@@ -373,7 +305,7 @@ set pin_target [expr {$::env(CLOCK_INSERTION_NS) - $model_mean}]
 set root_buffers {}
 for {set i 0} {$i < 40} {incr i} {
   set pin_slow [pin_arrival slow]
-  if {$pin_slow + 0.08 >= $pin_target} break
+  if {$pin_slow + $pin_lag + 0.08 >= $pin_target} break
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sg13g2_buf_4 -net core_clk -buffer_name clock_root \
     -net_name clock_root -location [list [expr {$split_x / double($dbu)}] [expr {$root_y / double($dbu)}]]]]
   $buffer rename clock_root_buffer_$i
@@ -386,7 +318,7 @@ puts [format "root segment: %d buffers, partition pins at %.3f ns, target %.3f n
 # macro clock pins on the register tree
 # Each SRAM clock pin goes onto the leaf net, within 250 um and with a free load, whose sinks' mean
 # arrival comes closest to the target. Where every such leaf that near is full, the reach doubles.
-set target [expr {[pin_arrival slow] + $model_mean}]
+set target [top_target]
 set top_paths [tree_paths $top_tap_net [list $top_tap]]
 
 # Only a leaf that no clock gate drives takes an SRAM clock pin, because the SRAMs run on the ungated

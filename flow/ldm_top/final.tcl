@@ -1,5 +1,5 @@
 source flow/ldm_top/setup.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -3,7 +3,25 @@ read_db $build/pdn.odb
 read_sdc $sdc
 set_dont_use $never_added
 source $platform/setRC.tcl
+
+# The kit's fanout limit of 8 is a library default, which repair does not read.
+set_max_fanout 8 [current_design]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# synchronizer nets
+# Timing-driven placement buffers long nets for good. At 46% it put a buffer between the two stages of
+# a bridge synchronizer, which then no longer read as a synchronizer to the chains or the crossing
+# checks. The net from each first stage stays untouched, except while the chains are stitched.
+set synchronizer_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set output [$inst findITerm Q]
+  if {[regexp {(^|\.)first_stage(\$|\\|$)} [$inst getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+    lappend synchronizer_nets [$output getNet]
+  }
+}
+foreach net $synchronizer_nets {
+  $net setDoNotTouch 1
+}
 
 # ports from a first placement
 global_placement -skip_io -density $::env(PLACE_DENSITY)
@@ -14,7 +32,13 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 
 # scan chains, stitched by location
 source flow/scan_stitch.tcl
+foreach net $synchronizer_nets {
+  $net setDoNotTouch 0
+}
 stitch_scan_chains $build/scan_chains.txt {core_clk {0 1 2 3 4 5 6 7} hclk {8 9}} [instances_of ldm_channel]
+foreach net $synchronizer_nets {
+  $net setDoNotTouch 1
+}
 
 # port buffers and electrical repair
 # The strip is 6.9 mm long and its nets cross it, so long wires are buffered at 600 um and slews are held
