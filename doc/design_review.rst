@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked before design work by working concrete cases through it. Each row gives a case that failed on the plan, its severity, the change that followed and the test or run that covers it. Rows 1 to 11 come from the first check of the plan, rows 12 to 15 from a second one, and row 16 from the first runs of the top bench. The fixes of rows 12 to 15 are specified in Interface and behaviour.
+The plan was checked before design work by working concrete cases through it. Each row gives a case that failed on the plan, its severity, the change that followed and the test or run that covers it. Rows 1 to 11 come from the first check of the plan, rows 12 to 15 from a second one, row 16 from the first runs of the top bench, and rows 17 to 22 from a check of the top's strip, clock targets and routed ECO after runs T3 and T4. The fixes of rows 12 to 15 are specified in Interface and behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,33 @@ The plan was checked before design work by working concrete cases through it. Ea
      - serious
      - ``DISTANCE_UNITS`` is 4 (12.8 cycles per cell in the same run), the smallest count that meets the limit. The partition's cell count then lies above its estimate, which the README records.
      - ``cell_cycles`` in the top bench's workload run
+   * - 17
+     - Placed at 54%, the top's first global route overflowed by 7,572, 91% of it between x = 2,500 and 4,500 um over and above the 256x32 row, where Metal5 is the only layer along the strip. The strip was raised in height over its whole length for a shortage along 1.8 mm, and neither a partial blockage over the row, a wider strap pitch over the macros nor skid buffers held under their partitions was tried.
+     - moderate
+     - The strip stays sized for 43% in this run, and the 54% target is a listed miss. The local fixes at 54% are listed as open work.
+     - run T4's placement study, ``top_utilization`` in the pending list
+   * - 18
+     - With the strip sized for 42% and the floorplan check reading the same figure as its upper bound, a finished top at about 42.7% (run T3's growth after the tree) would fail the check for being closer to the specification.
+     - moderate
+     - The strip is sized for 43% finished, with 28% for the tree, the repair and the hold buffers (run T3 grew 27%). The strip height is unchanged at 325.08 um.
+     - ``make final-checks`` and the floorplan check in CI
+   * - 19
+     - The tree stage aimed the means only. Its estimate put the top's latest sinks 0.43 ns after the top's mean at slow and 0.74 ns at fast, which with the routed lags gives 5.14 ns of insertion and 0.98 ns of derated skew. The late sinks hung on a leaf at the strip's centre that drove a clock gate 2.5 mm away.
+     - serious
+     - Clock gates move to their registers, and the top's sinks are split into eight bins along the strip, each built by the tree builder from its own tap on a balanced binary spine. The top's sinks then spread over 0.22 ns at slow in the estimate.
+     - the tree stage's insertion report and ``make flat-timing`` (insertion and skew table at both corners)
+   * - 20
+     - The lags of run T3 (0.37 ns to the partition pins, 0.21 ns to the top's sinks) came from another placement and another tree. An error of 0.12 ns in the pin lag alone adds 0.12 ns to the spread.
+     - moderate
+     - The ECO measures the routed tree and pads the top's early branches to the partitions' mean. The root segment is not corrected after routing, which stays open.
+     - ``make flat-timing``
+   * - 21
+     - Padding is balanced at the slow corner, where a buffer counts 0.12 ns, and gives about 0.043 ns at fast, while the partition's insertion scales by 0.45. Each pad leaves its sink about 0.011 ns earlier at fast, and run T3's worst hold path read -0.006 ns in the flow against -0.082 ns flat.
+     - serious
+     - The ECO repairs hold with a margin of 0.1 ns. Padding at both corners is not done.
+     - ``make flat-timing``, hold at fast on the LLR ports
+   * - 22
+     - No top stage times mode ``shift``, in which the reset ports reach the flops directly with a minimum input delay of 0. Run T3's flat shift hold was -0.075 ns at fast, on the same LLR output path as its functional miss.
+     - moderate
+     - The functional hold repair covers the paths that both modes share. A repair in mode ``shift`` is not done and is listed as open.
+     - ``make flat-timing`` and sign-off in mode ``shift``

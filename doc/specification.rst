@@ -463,7 +463,7 @@ The insertion margin is 0.09 ns at the latest sink and the skew margin 0.08 ns. 
 
 The partition latency model gives the insertion from the partition clock pin to its sinks (minimum and maximum) at each corner, taken from the routed partition. The top's clock tree and timing read it, and it must match the flat extracted insertion at all four instances within 150 ps.
 
-Hold is tightest on the tuple hop to ``u_channel1`` and ``u_channel2``, whose wires are short, and on the LLR ports. The hop from the reorder's read register to a partition's tuple register is one cycle by the read schedule and runs up to 2.7 mm to ``u_channel0`` and ``u_channel3`` (2,595 um along the strip and the rise to the pin). Between the top and a partition the unshared clock paths carry 2 x 0.05 x 2.7 = 0.27 ns of OCV.
+Hold is tightest on the tuple hop to ``u_channel1`` and ``u_channel2``, whose wires are short, and on the LLR ports. The hop from the reorder's read register to a partition's tuple register is one cycle by the read schedule and runs up to 2.7 mm to ``u_channel0`` and ``u_channel3`` in the plan (2,595 um along the strip and the rise to the pin), about 2.8 mm in the strip as built. Between the top and a partition the unshared clock paths carry 2 x 0.05 x 2.7 = 0.27 ns of OCV.
 
 Partition port budgets are 60% of the period (6.94 ns) for inputs and outputs at first. They are replaced by figures from the placed top.
 

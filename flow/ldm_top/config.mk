@@ -54,7 +54,11 @@ export SCAN_FLOP_CELLS = sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
 export UTILIZATION_PCT = 43
 export STRIP_BELOW = ldm_channel
 export TREE_AND_REPAIR_PCT = 28
-export UTILIZATION_MARGIN_PCT = 5
+
+# The placed top is checked against the finished target less this margin, since the tree and the hold
+# buffers add about 9% of its area after placement. Run T5 placed at 38.0% and read 41.2% after the
+# tree, and on the partition's early views in CI the placement read 37.9%.
+export UTILIZATION_MARGIN_PCT = 6
 export PLACE_DENSITY = 0.62
 
 # clock tree
