@@ -160,3 +160,14 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - 0 router violations; DRC see the record
      - 868,731
      - `top first pass <t3_top_first_pass.rst>`_
+   * - T4
+     - ldm_top
+     - placements at 40% to 54% and placement densities 0.50 to 0.70, partition views of run P10
+     - placement, first global route only
+     - +0.02 to +0.57 (placed)
+     - 0
+     - -0.37 to -0.53 (placed, not repaired)
+     - 7,572 at 54%, 630 at 44%, 166 at 42%
+     - not routed
+     - not compared
+     - `top strip utilization <t4_strip_utilization.rst>`_

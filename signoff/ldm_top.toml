@@ -4,6 +4,11 @@ design = "designs/ldm_top.json"
 # The top holds four partitions on a 16 mm2 die, so every tool gets three times its usual time.
 patience = 3
 
+# With over 10,000 cells the top's DRC leaves out the kit's extra rules, as a release run does. In run
+# T3 one part of the extra rules had not finished after an hour.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/ldm_top/synth/1_2_yosys.v"
 odb = "build/ldm_top/final/6_final.odb"

@@ -82,40 +82,45 @@ puts "eco: $changed nets to route again"
 
 # Global routing runs again in full, as in the routing stage: only the port, root and h-tree nets are
 # of the clock type, and the h-tree's non-default rule is off for the global route and back on for
-# the detailed route. The detailed router keeps the wires of every net that still has them.
+# the detailed route. The detailed router keeps the wires of every net that still has them. The route
+# after antenna repair is a full one too, because the repair's own incremental route left congested
+# guides that the detailed router refused (DRT-0352).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set clock_nets [sta::find_all_clk_nets]
-foreach net [$block getNets] {
-  if {[regexp {^(core_clk|clock_root_.*|htree_.*)$} [$net getName]]} {
-    $net setSigType CLOCK
-  } elseif {[$net getSigType] eq "CLOCK"} {
-    $net setSigType SIGNAL
-  }
-}
 set rule_nets [lmap net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL"} continue
   set net
 }]
-foreach net $rule_nets {
-  $net setNonDefaultRule NULL
-}
-global_route -congestion_iterations 50 -allow_congestion
-foreach net $rule_nets {
-  $net setNonDefaultRule [$block findNonDefaultRule clock_double]
-}
-foreach net $clock_nets {
-  $net setSigType CLOCK
+proc route_again {} {
+  foreach net [$::block getNets] {
+    if {[regexp {^(core_clk|clock_root_.*|htree_.*)$} [$net getName]]} {
+      $net setSigType CLOCK
+    } elseif {[$net getSigType] eq "CLOCK"} {
+      $net setSigType SIGNAL
+    }
+  }
+  foreach net $::rule_nets {
+    $net setNonDefaultRule NULL
+  }
+  global_route -congestion_iterations 50 -allow_congestion
+  foreach net $::rule_nets {
+    $net setNonDefaultRule [$::block findNonDefaultRule clock_double]
+  }
+  foreach net $::clock_nets {
+    $net setSigType CLOCK
+  }
+  detailed_route -output_drc $::build/reports/eco_drc.rpt -verbose 1
 }
 
 set threads [thread_count]
 set_thread_count $::env(DETAILED_ROUTE_THREADS)
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+route_again
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  route_again
 }
 set_thread_count $threads
 check_antennas -report_file $build/reports/eco_antenna.rpt

@@ -2,35 +2,35 @@
 
 Mouflon-SIC is the layered-division-multiplexing successive-cancellation demapper of a four-channel ATSC 3.0 gateway demodulator, in IHP SG13G2 at 86.4 MHz. Each channel's cells are demapped in the core layer at once. When the shared LDPC decoder returns the core codeword, it is put back into cell order, remapped, scaled, subtracted from the stored cell, and the remainder is demapped in the enhanced layer. The partition `ldm_channel` holds one channel and is placed four times. The top `ldm_top` holds the reorder buffer, the LLR merges and the AHB-Lite registers. There are 20 SRAM macros: four 2048x64 in each partition and four 256x32 at the top.
 
-![routed partition](runs/ldm_channel_final.png)
+![routed block](runs/ldm_top_final.png)
 
-The routed partition `ldm_channel` (run P10): the four 2048x64 macros at the corners, the logic band across the middle and the two port channels, coloured by placement density.
+The routed block `ldm_top` (run T5, Metal1 to Metal4): the four partitions along the north edge, each with its 2048x64 macros at the corners, and the south strip with the four 256x32 macros at its centre.
 
-The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOFF PASS on its final database (run P10). The top is not signed off. It has been taken to GDS once (run T3) and through a whole sign-off run, which fails (its DRC had not finished, every other check ran): the reorder's SRAMs were clocked from gated leaves of the tree, so its final netlist does not match its RTL, and setup, insertion and skew miss. The RTL is frozen.
+The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOFF PASS on its final database (run P10). The top is not signed off. It is built by `make` from the committed scripts (run T5) and has a whole sign-off run, whose failures are listed below and in [signoff/pending](signoff/pending). The RTL is frozen.
 
 ## Targets and results
 
-Partition figures are from `signoff run` on run P10 (scripts of commit 918abfc, routed database of run P6) and its own scripts on the same database. Top figures are from `signoff run` and the project's scripts on run T3, whose top was built outside `make` with stage scripts close to commit 4faed94 (see its record). Bench figures are from the partition's run. Runs are recorded in [runs/runs.rst](runs/runs.rst). Timing is with extracted parasitics, 5% OCV and the uncertainty, slow corner 1.08 V and 125 C for setup, every corner for hold.
+Partition figures are from `signoff run` on run P10 (scripts of commit 918abfc, routed database of run P6) and its own scripts on the same database. Top figures are from `signoff run` and the project's scripts on run T5, built by `make top-gds NUM_CORES=8` from the scripts of commit COMMIT_T5 on the partition of run P10. Bench figures are from the partition's run. Runs are recorded in [runs/runs.rst](runs/runs.rst). Timing is with extracted parasitics, 5% OCV and the uncertainty, slow corner 1.08 V and 125 C for setup, every corner for hold.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | partition setup and hold, `func` and `shift` | met at slow, typical and fast | setup +0.118 ns, hold +0.031 ns (fast) | P10 | met |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, DRC 0 markers, LVS clean, router 0 violations | P10 | met |
-| top setup and hold (sign-off, Liberty views of the partition) | met | setup -1.996 ns (`hrdata`), -0.280 ns in the reorder | T3 | open |
-| top sign-off | SIGNOFF PASS | fails: gate-level simulation, equivalence, slack, capacitance and fanout, clock slew, one antenna net; LVS, routing and mutants pass; DRC clean in every part that finished, one extra-rule part unfinished | T3 | open |
-| flat timing across both levels | met | `func` setup -1.996 ns, hold -0.082 ns (fast); `shift` hold -0.075 ns (fast) | T3, `make flat-timing` | open |
+| top setup and hold (sign-off, Liberty views of the partition) | met | setup -0.970 ns (`gen_bridge[2]` word index to `cfg_data`, and `hrdata` -0.970 ns), hold -0.153 ns (fast, a scan hop between two merge skid buffers), removal -0.040 ns at `core_rst_n` | T5 | open |
+| top sign-off | SIGNOFF PASS | SIGNOFF_T5 | T5 | open |
+| flat timing across both levels | met | FLAT_TIMING | T5, `make flat-timing` | open |
 | sustained cycles per cell (`cell_cycles`) | at most 15.7 | 5 (partition), 12.83 (top, worst channel) | benches | met |
 | enhanced latency (`enh_latency_cycles`) | at most 18 | 14 | partition bench | met |
-| insertion delay, port to every sink | at most 5.1 ns | 4.469 to 5.239 ns flat at slow, 5.501 ns with the late derate | T3, `make flat-timing` | open |
-| skew over all instances and the top | at most 0.7 ns | spread 0.770 ns, 1.105 ns with the derates (slow) | T3, `make flat-timing` | open |
-| latency model against flat insertion | within 150 ps | 81 ps at most, all four instances, three corners | P10, T3 | met |
-| hold buffers | under 10% of cell area | partition 0.59% (247 cells), top 3.32% (1,764 cells) | P10, T3, `make hold-area` | met |
+| insertion delay, port to every sink | at most 5.1 ns | INSERTION | T5, `make flat-timing` | STATE_INS |
+| skew over all instances and the top | at most 0.7 ns | SKEW | T5, `make flat-timing` | STATE_SKEW |
+| latency model against flat insertion | within 150 ps | MODEL | P10, T5 | STATE_MODEL |
+| hold buffers | under 10% of cell area | partition 0.59% (247 cells), top 2.65% (1,406 cells) | P10, T5, `make hold-area` | met |
 | static IR drop | 1.5% per level | partition 0.07% (fed over its TopMetal1 pins) | P10 | met at the partition |
 | partition utilization | 52% | 46.9% (die 1,689.12 x 2,052.54 um, core 1,668.96 x 2,044.98 um) | P10, `make final-checks` | within the 10-point margin |
-| top utilization (south strip) | 54% | 40.2% (die 6,916.32 x 2,420.30 um) | T3, `make final-checks` | open |
+| top utilization (south strip) | 54% | 42.2% (die 6,916.32 x 2,405.18 um, strip 325.08 um) | T5, `make final-checks` | open |
 | partition cells | estimate 17,000, ceiling 34,000 (1.5 times at synthesis) | 40,262 logic cells | P10 | within the ceiling's 1.5 times, well over the estimate |
 | top cells | estimate 11,000, ceiling 22,000 | 20,728 logic cells at synthesis | T2 | over the estimate |
-| scan shift through every chain | every chain intact | partition 8 chains, top 10 chains (2,344 to 2,349 and 1,598 flops) pass | P10, T3, `make channel-scan-shift top-scan-shift` | met |
+| scan shift through every chain | every chain intact | partition 8 chains, top 10 chains (2,344 to 2,349 and 1,598 flops) pass | P10, T5, `make channel-scan-shift top-scan-shift` | met |
 | four-state reset simulation | no control output unknown | both levels pass | `make reset-x` | met |
 | RTL coverage | 90% of lines and branches | 99.3% and 98.8% (partition), 99.2% and 98.9% (top) | CI | met |
 | mutants | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 19 of 20, top 26 of 30 and 19 of 20 | CI | met |
@@ -39,13 +39,16 @@ Partition figures are from `signoff run` on run P10 (scripts of commit 918abfc, 
 
 ## Open
 
-- The top fails sign-off (run T3, [runs/t3_top_first_pass.rst](runs/t3_top_first_pass.rst)). The tree step hung the reorder SRAM clock pins on gated leaves, which breaks the function of the final netlist. `flow/ldm_top/cts.tcl` now takes only ungated leaves, but has not been run since. Setup misses at `hrdata` (-1.996 ns) and in the reorder (-0.280 ns), 21 pins exceed their capacitance limit, 11 gated clock nets of the reorder have a fanout above 8, 12 clock pins see a slew of 545 ps, and one net breaks the antenna rule. Every item stands in [signoff/pending](signoff/pending).
-- Flat insertion reaches 5.239 ns (5.501 ns with the late derate) and the skew 1.105 ns with the derates, because the routed H-tree reached the partitions about 0.4 ns later than its estimate while the top's own sinks start at 4.469 ns. Flat hold misses by 0.082 ns at the fast corner.
-- The top's strip is at 40.2% utilization against 54%. Run T3 sized its strip at 40% on the command line, because at 54% the strip did not route (first global route overflow 13,124 or more). It was built outside `make`, and the committed settings do not rebuild it.
+- The top is not signed off (run T5, [runs/t5_top_through_make.rst](runs/t5_top_through_make.rst)). SIGNOFF_SUMMARY Every failing check stands in [signoff/pending](signoff/pending) with its figure.
+- Sign-off's parasitics check found 16 nets of the partition h-tree and the top's spine with missing or partial wires after the ECO's routing (for example `htree_pair0`, whose Metal5 run stops 355 um short). In run T3, which had no ECO stage, the same check passed. The cause inside the ECO's reroute (the rule of double width and spacing taken off for its global routes, or the antenna repair's jumpers) has not been found, and T5's routed database before the ECO has not been checked. Clock slew at the typical corner reaches 521 ps at `u_core_merge.merged_data` registers, which spread over 2 mm along the south edge behind one clock gate.
+- The top's strip is sized for 43% against the specification's 54%. Placed for 44% to 54%, the first global route overflowed by 630 to 8,627 over the 256x32 row, where only Metal5 runs along the strip ([runs/t4_strip_utilization.rst](runs/t4_strip_utilization.rst)). A partial blockage over the row, a wider strap pitch over those macros and skid buffers held under their partitions have not been tried.
+- The clock targets allow for the lags that run T3 measured after routing (0.37 ns to the partition pins, 0.21 ns to the top's sinks). The ECO pads the top's early branches on extracted parasitics, at the slow corner only, but the root segment is not corrected after routing.
+- No top stage times mode `shift`. Its hold is checked only by sign-off and `make flat-timing`.
 - The top's mutants pass at exactly the bar (26 of 30). Of the four survivors, three change no output by the reasoning in [runs/m1_mutants.rst](runs/m1_mutants.rst) (not by a formal proof), and one (a stall condition in one channel's cancel unit) changes only when a tuple enters the stalled pipeline, which no port rule bounds. The partition's one control survivor (`u_engine.core_pause` never reset) clears itself within three cycles, and the four-state reset simulation does not see it.
 - The scan shift simulation checks chain lengths and the data shifted, not the order of the flops against the listing, and runs without delays.
 - Sign-off compares the partition's netlist with its RTL only with `scan_en` at 0, and 8 of 12,124 compare points rest on 20,000 random cycles rather than a proof.
-- The partition and top clock tree scripts share the same code for the SRAM data pin delay cells, and the two demappers about 20 lines of the same shape.
+- The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
+- The partition and top ECO stages share their net bookkeeping and reroute, the two clock tree scripts the SRAM data pin delay cells, and the two demappers about 20 lines of the same shape.
 
 ## Layout of the repository
 
