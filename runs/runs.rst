@@ -171,3 +171,14 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - not routed
      - not compared
      - `top strip utilization <t4_strip_utilization.rst>`_
+   * - T5
+     - ldm_top
+     - commit b2aa8b7 through ``make top-gds NUM_CORES=8``, partition of run P10, strip 325.08 um
+     - GDS, whole sign-off run
+     - -0.970 (sign-off, ``cfg_data`` and ``hrdata``)
+     - -4.04 (sign-off, 13 endpoints)
+     - -0.153 (sign-off, fast)
+     - 560 before the router's iterations, 0 after
+     - 0 router violations; DRC see the record
+     - 864,888
+     - `top through make <t5_top_through_make.rst>`_

@@ -10,20 +10,20 @@ The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOF
 
 ## Targets and results
 
-Partition figures are from `signoff run` on run P10 (scripts of commit 918abfc, routed database of run P6) and its own scripts on the same database. Top figures are from `signoff run` and the project's scripts on run T5, built by `make top-gds NUM_CORES=8` from the scripts of commit COMMIT_T5 on the partition of run P10. Bench figures are from the partition's run. Runs are recorded in [runs/runs.rst](runs/runs.rst). Timing is with extracted parasitics, 5% OCV and the uncertainty, slow corner 1.08 V and 125 C for setup, every corner for hold.
+Partition figures are from `signoff run` on run P10 (scripts of commit 918abfc, routed database of run P6) and its own scripts on the same database. Top figures are from `signoff run` and the project's scripts on run T5, built by `make top-gds NUM_CORES=8` from the scripts of commit b2aa8b7 on the partition of run P10. Bench figures are from the partition's run. Runs are recorded in [runs/runs.rst](runs/runs.rst). Timing is with extracted parasitics, 5% OCV and the uncertainty, slow corner 1.08 V and 125 C for setup, every corner for hold.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | partition setup and hold, `func` and `shift` | met at slow, typical and fast | setup +0.118 ns, hold +0.031 ns (fast) | P10 | met |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, DRC 0 markers, LVS clean, router 0 violations | P10 | met |
 | top setup and hold (sign-off, Liberty views of the partition) | met | setup -0.970 ns (`gen_bridge[2]` word index to `cfg_data`, and `hrdata` -0.970 ns), hold -0.153 ns (fast, a scan hop between two merge skid buffers), removal -0.040 ns at `core_rst_n` | T5 | open |
-| top sign-off | SIGNOFF PASS | SIGNOFF_T5 | T5 | open |
-| flat timing across both levels | met | FLAT_TIMING | T5, `make flat-timing` | open |
+| top sign-off | SIGNOFF PASS | fails: routing (16 clock nets of the h-tree and the spine open), parasitics, slack, electrical, clock slew, one antenna net, equivalence of 8 partition scan inputs; gate-level simulation, power, structure, crossings and placement pass; LVS, DRC and the mutants had not finished when the session ended | T5 | open |
+| flat timing across both levels | met | `func` setup -0.970 ns, hold -0.162 ns (fast); `shift` hold -0.176 ns (fast) | T5, `make flat-timing` | open |
 | sustained cycles per cell (`cell_cycles`) | at most 15.7 | 5 (partition), 12.83 (top, worst channel) | benches | met |
 | enhanced latency (`enh_latency_cycles`) | at most 18 | 14 | partition bench | met |
-| insertion delay, port to every sink | at most 5.1 ns | INSERTION | T5, `make flat-timing` | STATE_INS |
-| skew over all instances and the top | at most 0.7 ns | SKEW | T5, `make flat-timing` | STATE_SKEW |
-| latency model against flat insertion | within 150 ps | MODEL | P10, T5 | STATE_MODEL |
+| insertion delay, port to every sink | at most 5.1 ns | 4.357 to 5.443 ns flat at slow (partitions 4.357 to 4.887, the top's own sinks 4.672 to 5.443), 5.715 ns with the late derate | T5, `make flat-timing` | open |
+| skew over all instances and the top | at most 0.7 ns | spread 1.086 ns, 1.408 ns with the derates (slow); 0.634 and 0.782 ns (fast) | T5, `make flat-timing` | open |
+| latency model against flat insertion | within 150 ps | 81 ps at most, all four instances, three corners | P10, T5 | met |
 | hold buffers | under 10% of cell area | partition 0.59% (247 cells), top 2.65% (1,406 cells) | P10, T5, `make hold-area` | met |
 | static IR drop | 1.5% per level | partition 0.07% (fed over its TopMetal1 pins) | P10 | met at the partition |
 | partition utilization | 52% | 46.9% (die 1,689.12 x 2,052.54 um, core 1,668.96 x 2,044.98 um) | P10, `make final-checks` | within the 10-point margin |
@@ -39,11 +39,12 @@ Partition figures are from `signoff run` on run P10 (scripts of commit 918abfc, 
 
 ## Open
 
-- The top is not signed off (run T5, [runs/t5_top_through_make.rst](runs/t5_top_through_make.rst)). SIGNOFF_SUMMARY Every failing check stands in [signoff/pending](signoff/pending) with its figure.
-- Sign-off's parasitics check found 16 nets of the partition h-tree and the top's spine with missing or partial wires after the ECO's routing (for example `htree_pair0`, whose Metal5 run stops 355 um short). In run T3, which had no ECO stage, the same check passed. The cause inside the ECO's reroute (the rule of double width and spacing taken off for its global routes, or the antenna repair's jumpers) has not been found, and T5's routed database before the ECO has not been checked. Clock slew at the typical corner reaches 521 ps at `u_core_merge.merged_data` registers, which spread over 2 mm along the south edge behind one clock gate.
+- The top is not signed off (run T5, [runs/t5_top_through_make.rst](runs/t5_top_through_make.rst)). Its whole sign-off run had not finished when the session ended (LVS, DRC and the mutants still running). Gate-level simulation, power, structure, crossings, placement and grid pass, and the 256x32 clock pins now sit on ungated leaves. Every failing check stands in [signoff/pending](signoff/pending) with its figure.
+- Sign-off's routing check found 16 clock nets open in the final database, all of them nets of the partition h-tree and of the top's new spine, which carry the rule of double width and spacing (for example `htree_top_1_1` does not reach `clock_pad24953/A`, and the Metal5 run of `htree_pair0` stops 355 um short). The router reported no violation. Whether the routing stage or the ECO opened them has not been checked; both take that rule off for their global routes, and the ECO routes again twice after antenna repair. The flat figures for the top's own sinks (insertion up to 5.443 ns, spread 1.086 ns) rest on these broken nets. Setup misses by 0.970 ns at `hrdata` and on a bridge path, hold by 0.153 ns at fast on scan hops between merge skid buffers, and clock slew reaches 521 ps at the `u_core_merge.merged_data` registers, which spread over 2 mm of the south edge behind one clock gate.
 - The top's strip is sized for 43% against the specification's 54%. Placed for 44% to 54%, the first global route overflowed by 630 to 8,627 over the 256x32 row, where only Metal5 runs along the strip ([runs/t4_strip_utilization.rst](runs/t4_strip_utilization.rst)). A partial blockage over the row, a wider strap pitch over those macros and skid buffers held under their partitions have not been tried.
 - The clock targets allow for the lags that run T3 measured after routing (0.37 ns to the partition pins, 0.21 ns to the top's sinks). The ECO pads the top's early branches on extracted parasitics, at the slow corner only, but the root segment is not corrected after routing.
 - No top stage times mode `shift`. Its hold is checked only by sign-off and `make flat-timing`.
+- The top's IR drop was not judged: the feed points were still those of run T3's taller die. They are regenerated (`make top-sources`) but have not been run.
 - The top's mutants pass at exactly the bar (26 of 30). Of the four survivors, three change no output by the reasoning in [runs/m1_mutants.rst](runs/m1_mutants.rst) (not by a formal proof), and one (a stall condition in one channel's cancel unit) changes only when a tuple enters the stalled pipeline, which no port rule bounds. The partition's one control survivor (`u_engine.core_pause` never reset) clears itself within three cycles, and the four-state reset simulation does not see it.
 - The scan shift simulation checks chain lengths and the data shifted, not the order of the flops against the listing, and runs without delays.
 - Sign-off compares the partition's netlist with its RTL only with `scan_en` at 0, and 8 of 12,124 compare points rest on 20,000 random cycles rather than a proof.
@@ -76,7 +77,7 @@ The project needs the machine's `signoff` command, which is its sign-off, OpenRO
 |---|---|
 | `make -j3 ci` | the test command: the model's self-test and the four-state reset simulation, both benches with coverage and mutants under `signoff`, both levels through placement with `signoff run --early` and the floorplan check |
 | `make channel-gds channel-abstract` | the partition through routing, ECO, final database, GDS and its views for the top (LEF, Liberty one corner a session, clock latency model) |
-| `make top-gds` | the top through its clock tree, routing and GDS |
+| `make top-gds` | the top through its clock tree, routing, ECO, final database and GDS |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, then the project's own checks and their bad inputs |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make reset-x`, `make channel-scan-shift top-scan-shift`, `make flat-timing hold-area final-checks` | the project's own checks, each also run on a bad input by `make own-check-cases` |
