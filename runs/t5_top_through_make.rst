@@ -332,7 +332,7 @@ Insertion and skew per instance and per macro group (arrival of the rising edge 
 The partitions' sinks came out where the tree aimed them (means 4.55 to 4.72 ns). The top's own sinks did not: their mean is 4.923 ns and their latest 5.443 ns, at the enhanced merge's skid buffers of bin 3, whose clock passes the spine's long left span (0.34 ns at fast) and a clock gate driving a long net. Several of those spine nets are among the 16 that sign-off found with missing or partial wires, so part of this lateness may come from the broken wires rather than from the tree; that has not been separated.
 Sign-off (``signoff run signoff/ldm_top.toml -j 12 --record``, both modes, three corners, the kit's extra DRC rules left out as for a release of over 10,000 cells). Passed: lock, design, size, placement, structure, grid, corners, crossings, bench, macros, constrained, exceptions, sdc, coverage and gate-level simulation, which failed in run T3 and now passes with the 256x32 clock pins on ungated leaves. Failed:
 
-- ``routing``: 16 signal nets open, all of them nets of the partition h-tree and of the top's spine, which carry the rule of double width and spacing. For example ``htree_top_1_1`` does not reach ``clock_pad24953/A``, and in the final DEF the Metal5 run of ``htree_pair0`` stops 355 um short of its far buffer. The router's checker adds 18 Metal5 minimum-area markers and one TopMetal1 minimum-width marker on the same nets, while the router itself reported no violation. Both the routing stage and the ECO take that rule off for their global routes, and the ECO routes again twice after antenna repair; which of them opened the nets has not been checked. Run T3 had no spine and no ECO, and passed this check.
+- ``routing``: 16 signal nets open, all of them nets of the partition h-tree and of the top's spine, which carry the rule of double width and spacing. For example ``htree_top_1_1`` does not reach ``clock_pad24953/A``, and in the final DEF the Metal5 run of ``htree_pair0`` stops 355 um short of its far buffer. The router's checker adds 18 Metal5 minimum-area markers and one TopMetal1 minimum-width marker on the same nets, while the router itself reported no violation. The routing stage's database still has them whole (written as DEF, the Metal5 run of ``htree_pair0`` is complete from 1,376 to 1,732 um), so the ECO opened them. Its log shows no antenna jumper, so its global and detailed routes cut them, which ran over these already routed nets with the rule off and then on again. Holding their wires fixed through the ECO has not been tried. Run T3 had no spine and no ECO, and passed this check.
 - ``parasitics``: the same 16 nets have missing or partial parasitics at every corner.
 - ``slack``: setup -0.970 ns at slow on a bridge path (``word_index`` to ``cfg_data``) and at ``hrdata[20]``, 13 endpoints; hold -0.153 ns at fast (49 endpoints) on scan hops between merge skid buffers of bins 3 and 4; removal -0.040 ns at ``core_rst_n`` into the core reset synchronizer.
 - ``electrical``: 4 pins over the slew limit (2.745 ns against 2.507 ns) and 14 over their capacitance limit (390 fF against 300 fF at a repair buffer, 102 fF against 64 fF at a 256x32 ``A_DOUT``), which the ECO's one repair pass left after its reroute.

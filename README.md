@@ -40,7 +40,7 @@ Partition figures are from `signoff run` on run P10 (scripts of commit 918abfc, 
 ## Open
 
 - The top is not signed off (run T5, [runs/t5_top_through_make.rst](runs/t5_top_through_make.rst)). Its whole sign-off run had not finished when the session ended (LVS, DRC and the mutants still running). Gate-level simulation, power, structure, crossings, placement and grid pass, and the 256x32 clock pins now sit on ungated leaves. Every failing check stands in [signoff/pending](signoff/pending) with its figure.
-- Sign-off's routing check found 16 clock nets open in the final database, all of them nets of the partition h-tree and of the top's new spine, which carry the rule of double width and spacing (for example `htree_top_1_1` does not reach `clock_pad24953/A`, and the Metal5 run of `htree_pair0` stops 355 um short). The router reported no violation. Whether the routing stage or the ECO opened them has not been checked; both take that rule off for their global routes, and the ECO routes again twice after antenna repair. The flat figures for the top's own sinks (insertion up to 5.443 ns, spread 1.086 ns) rest on these broken nets. Setup misses by 0.970 ns at `hrdata` and on a bridge path, hold by 0.153 ns at fast on scan hops between merge skid buffers, and clock slew reaches 521 ps at the `u_core_merge.merged_data` registers, which spread over 2 mm of the south edge behind one clock gate.
+- Sign-off's routing check found 16 clock nets open in the final database, all of them nets of the partition h-tree and of the top's new spine, which carry the rule of double width and spacing (for example `htree_top_1_1` does not reach `clock_pad24953/A`, and the Metal5 run of `htree_pair0` stops 355 um short). The router reported no violation. The routing stage's database still has them whole (the Metal5 run of `htree_pair0` is complete there), so the ECO opened them. Its log shows no antenna jumper, so its global and detailed routes cut them, which ran over these already routed nets with the rule off and then on again. Holding their wires fixed through the ECO has not been tried. The flat figures for the top's own sinks (insertion up to 5.443 ns, spread 1.086 ns) rest on these broken nets. Setup misses by 0.970 ns at `hrdata` and on a bridge path, hold by 0.153 ns at fast on scan hops between merge skid buffers, and clock slew reaches 521 ps at the `u_core_merge.merged_data` registers, which spread over 2 mm of the south edge behind one clock gate.
 - The top's strip is sized for 43% against the specification's 54%. Placed for 44% to 54%, the first global route overflowed by 630 to 8,627 over the 256x32 row, where only Metal5 runs along the strip ([runs/t4_strip_utilization.rst](runs/t4_strip_utilization.rst)). A partial blockage over the row, a wider strap pitch over those macros and skid buffers held under their partitions have not been tried.
 - The clock targets allow for the lags that run T3 measured after routing (0.37 ns to the partition pins, 0.21 ns to the top's sinks). The ECO pads the top's early branches on extracted parasitics, at the slow corner only, but the root segment is not corrected after routing.
 - No top stage times mode `shift`. Its hold is checked only by sign-off and `make flat-timing`.
