@@ -179,6 +179,6 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - -4.04 (sign-off, 13 endpoints)
      - -0.153 (sign-off, fast)
      - 560 before the router's iterations, 0 after
-     - 0 router violations; DRC see the record
+     - 0 router violations, 16 clock nets open after the ECO, 1 DRC marker
      - 864,888
      - `top through make <t5_top_through_make.rst>`_

@@ -339,8 +339,14 @@ Sign-off (``signoff run signoff/ldm_top.toml -j 12 --record``, both modes, three
 - ``clocks``: slew of 521 ps at 17 clock pins of ``u_core_merge.merged_data`` (typical, limit 150 ps). Those 48 output registers sit near their ports along 2 mm of the south edge behind one clock gate, and the tree builder's leaves reach them over wires of up to 1 mm.
 - ``antenna``: one net (``_05490_`` on Metal3, ratio 273 against 200).
 - ``equiv`` and ``rtl``: the 8 ``scan_in`` pins of ``u_channel0`` differ from the synthesized netlist and the RTL, because the top's own chain segments come ahead of them after stitching; ``u_reorder.word_address[6]`` is undecided against the RTL, as in run T3.
-- ``ir``: the feed points in the sign-off configuration were still those of run T3's die, 15 um taller, and lay on no strap. They are regenerated from this run's grid (``make top-sources``), and a run of ``ir`` alone had not finished.
+- ``lvs``: the same 16 nets open (``htree_pair0`` in 2 pieces, ``htree_pair1`` in 3), every other check of the layout against the database clean.
+- ``drc``: one TM1.a marker (TopMetal1 narrower than 1.64 um) at (2607.50, 151.20), on ``htree_top_0_1``, one of the cut nets. Every other rule of the main deck is clean.
+- ``ir``: the feed points in the configuration were still those of run T3's die, 15 um taller, and lay on no strap. Regenerated from this run's grid (``make top-sources``), a run of ``ir`` alone gave 0.09% (1.05 mV) against 1.5%.
 
-Gate-level simulation and power passed in this run, with the 256x32 clock pins on ungated leaves. LVS, DRC and the mutants were still running when the session ended, so this run has no final verdict line.
+Gate-level simulation, power (130.6 mW) and the mutants passed, with the 256x32 clock pins on ungated leaves. The verdict line::
+
+    SIGNOFF FAIL ldm_top (not signed off): 15 passed; failed: gatesim, structure, routing, power, lvs, parasitics, levels; open: equiv, rtl, antenna, ir, drc, slack, clocks, electrical; not applicable: frozen, rebuilt, faults, record
+
+Gate-level simulation, structure, power and levels are counted as failed there only because their pending rows, written for run T3, no longer had anything under them. Those rows are removed.
 
 Own checks on the final databases: the scan shift through all ten chains passes (2,344 to 2,349 flops in chains 0 to 7, 1,598 in chains 8 and 9), hold cells are 2.65% of the top's cell area (1,406 cells), and the strip reads 42.2% against the specification's 54%.

@@ -6,7 +6,7 @@ Mouflon-SIC is the layered-division-multiplexing successive-cancellation demappe
 
 The routed block `ldm_top` (run T5, Metal1 to Metal4): the four partitions along the north edge, each with its 2048x64 macros at the corners, and the south strip with the four 256x32 macros at its centre.
 
-The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOFF PASS on its final database (run P10). The top is not signed off. It is built by `make` from the committed scripts (run T5) and has a whole sign-off run, whose failures are listed below and in [signoff/pending](signoff/pending). The RTL is frozen.
+The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOFF PASS on its final database (run P10). The top is not signed off. It is built by `make` from the committed scripts (run T5), and its whole sign-off run gives SIGNOFF FAIL, with the failures listed below and in [signoff/pending](signoff/pending). The RTL is frozen.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ Partition figures are from `signoff run` on run P10 (scripts of commit 918abfc, 
 | partition setup and hold, `func` and `shift` | met at slow, typical and fast | setup +0.118 ns, hold +0.031 ns (fast) | P10 | met |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, DRC 0 markers, LVS clean, router 0 violations | P10 | met |
 | top setup and hold (sign-off, Liberty views of the partition) | met | setup -0.970 ns (`gen_bridge[2]` word index to `cfg_data`, and `hrdata` -0.970 ns), hold -0.153 ns (fast, a scan hop between two merge skid buffers), removal -0.040 ns at `core_rst_n` | T5 | open |
-| top sign-off | SIGNOFF PASS | fails: routing (16 clock nets of the h-tree and the spine open), parasitics, slack, electrical, clock slew, one antenna net, equivalence of 8 partition scan inputs; gate-level simulation, power, structure, crossings and placement pass; LVS, DRC and the mutants had not finished when the session ended | T5 | open |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: routing, LVS and parasitics (16 clock nets of the h-tree and the spine open), DRC (one TopMetal1 width marker on one of them), slack, electrical, clock slew, one antenna net, equivalence of 8 partition scan inputs; gate-level simulation, power, mutants, crossings, structure and placement pass | T5 | open |
 | flat timing across both levels | met | `func` setup -0.970 ns, hold -0.162 ns (fast); `shift` hold -0.176 ns (fast) | T5, `make flat-timing` | open |
 | sustained cycles per cell (`cell_cycles`) | at most 15.7 | 5 (partition), 12.83 (top, worst channel) | benches | met |
 | enhanced latency (`enh_latency_cycles`) | at most 18 | 14 | partition bench | met |
@@ -25,7 +25,7 @@ Partition figures are from `signoff run` on run P10 (scripts of commit 918abfc, 
 | skew over all instances and the top | at most 0.7 ns | spread 1.086 ns, 1.408 ns with the derates (slow); 0.634 and 0.782 ns (fast) | T5, `make flat-timing` | open |
 | latency model against flat insertion | within 150 ps | 81 ps at most, all four instances, three corners | P10, T5 | met |
 | hold buffers | under 10% of cell area | partition 0.59% (247 cells), top 2.65% (1,406 cells) | P10, T5, `make hold-area` | met |
-| static IR drop | 1.5% per level | partition 0.07% (fed over its TopMetal1 pins) | P10 | met at the partition |
+| static IR drop | 1.5% per level | partition 0.07% (fed over its TopMetal1 pins), top 0.09% (1.05 mV, 70 feed points a supply on a 500 um grid) | P10, T5 (`signoff run --only ir`) | met |
 | partition utilization | 52% | 46.9% (die 1,689.12 x 2,052.54 um, core 1,668.96 x 2,044.98 um) | P10, `make final-checks` | within the 10-point margin |
 | top utilization (south strip) | 54% | 42.2% (die 6,916.32 x 2,405.18 um, strip 325.08 um) | T5, `make final-checks` | open |
 | partition cells | estimate 17,000, ceiling 34,000 (1.5 times at synthesis) | 40,262 logic cells | P10 | within the ceiling's 1.5 times, well over the estimate |
@@ -39,12 +39,12 @@ Partition figures are from `signoff run` on run P10 (scripts of commit 918abfc, 
 
 ## Open
 
-- The top is not signed off (run T5, [runs/t5_top_through_make.rst](runs/t5_top_through_make.rst)). Its whole sign-off run had not finished when the session ended (LVS, DRC and the mutants still running). Gate-level simulation, power, structure, crossings, placement and grid pass, and the 256x32 clock pins now sit on ungated leaves. Every failing check stands in [signoff/pending](signoff/pending) with its figure.
-- Sign-off's routing check found 16 clock nets open in the final database, all of them nets of the partition h-tree and of the top's new spine, which carry the rule of double width and spacing (for example `htree_top_1_1` does not reach `clock_pad24953/A`, and the Metal5 run of `htree_pair0` stops 355 um short). The router reported no violation. The routing stage's database still has them whole (the Metal5 run of `htree_pair0` is complete there), so the ECO opened them. Its log shows no antenna jumper, so its global and detailed routes cut them, which ran over these already routed nets with the rule off and then on again. Holding their wires fixed through the ECO has not been tried. The flat figures for the top's own sinks (insertion up to 5.443 ns, spread 1.086 ns) rest on these broken nets. Setup misses by 0.970 ns at `hrdata` and on a bridge path, hold by 0.153 ns at fast on scan hops between merge skid buffers, and clock slew reaches 521 ps at the `u_core_merge.merged_data` registers, which spread over 2 mm of the south edge behind one clock gate.
+- The top is not signed off (run T5, [runs/t5_top_through_make.rst](runs/t5_top_through_make.rst)). Its whole sign-off run gives SIGNOFF FAIL. Gate-level simulation, power, mutants, structure, crossings, placement and grid pass, and the 256x32 clock pins now sit on ungated leaves. Every failing check stands in [signoff/pending](signoff/pending) with its figure.
+- Sign-off's routing and LVS checks found 16 clock nets open in the final database, all of them nets of the partition h-tree and of the top's new spine, which carry the rule of double width and spacing (for example `htree_top_1_1` does not reach `clock_pad24953/A`, and the Metal5 run of `htree_pair0` stops 355 um short). The router reported no violation. The routing stage's database still has them whole (the Metal5 run of `htree_pair0` is complete there), so the ECO opened them. Its log shows no antenna jumper, so its global and detailed routes cut them, which ran over these already routed nets with the rule off and then on again. Holding their wires fixed through the ECO has not been tried. The flat figures for the top's own sinks (insertion up to 5.443 ns, spread 1.086 ns) rest on these broken nets. Setup misses by 0.970 ns at `hrdata` and on a bridge path, hold by 0.153 ns at fast on scan hops between merge skid buffers, and clock slew reaches 521 ps at the `u_core_merge.merged_data` registers, which spread over 2 mm of the south edge behind one clock gate.
 - The top's strip is sized for 43% against the specification's 54%. Placed for 44% to 54%, the first global route overflowed by 630 to 8,627 over the 256x32 row, where only Metal5 runs along the strip ([runs/t4_strip_utilization.rst](runs/t4_strip_utilization.rst)). A partial blockage over the row, a wider strap pitch over those macros and skid buffers held under their partitions have not been tried.
 - The clock targets allow for the lags that run T3 measured after routing (0.37 ns to the partition pins, 0.21 ns to the top's sinks). The ECO pads the top's early branches on extracted parasitics, at the slow corner only, but the root segment is not corrected after routing.
 - No top stage times mode `shift`. Its hold is checked only by sign-off and `make flat-timing`.
-- The top's IR drop was not judged: the feed points were still those of run T3's taller die. They are regenerated (`make top-sources`) but have not been run.
+- The top's IR drop comes from a run of `ir` alone with feed points regenerated for this die (`make top-sources`), because the whole run still had run T3's, which lay on no strap.
 - The top's mutants pass at exactly the bar (26 of 30). Of the four survivors, three change no output by the reasoning in [runs/m1_mutants.rst](runs/m1_mutants.rst) (not by a formal proof), and one (a stall condition in one channel's cancel unit) changes only when a tuple enters the stalled pipeline, which no port rule bounds. The partition's one control survivor (`u_engine.core_pause` never reset) clears itself within three cycles, and the four-state reset simulation does not see it.
 - The scan shift simulation checks chain lengths and the data shifted, not the order of the flops against the listing, and runs without delays.
 - Sign-off compares the partition's netlist with its RTL only with `scan_en` at 0, and 8 of 12,124 compare points rest on 20,000 random cycles rather than a proof.
