@@ -23,7 +23,7 @@ Partition figures are from `signoff run` on run P10 (scripts of commit 918abfc, 
 | enhanced latency (`enh_latency_cycles`) | at most 18 | 14 | partition bench | met |
 | insertion delay, port to every sink | at most 5.1 ns | 4.357 to 5.443 ns flat at slow (partitions 4.357 to 4.887, the top's own sinks 4.672 to 5.443), 5.715 ns with the late derate | T5, `make flat-timing` | open |
 | skew over all instances and the top | at most 0.7 ns | spread 1.086 ns, 1.408 ns with the derates (slow); 0.634 and 0.782 ns (fast) | T5, `make flat-timing` | open |
-| latency model against flat insertion | within 150 ps | 81 ps at most, all four instances, three corners | P10, T5 | met |
+| latency model against flat insertion | within 150 ps | 82 ps at most, all four instances, three corners | P10, T5 | met |
 | hold buffers | under 10% of cell area | partition 0.59% (247 cells), top 2.65% (1,406 cells) | P10, T5, `make hold-area` | met |
 | static IR drop | 1.5% per level | partition 0.07% (fed over its TopMetal1 pins), top 0.09% (1.05 mV, 70 feed points a supply on a 500 um grid) | P10, T5 (`signoff run --only ir`) | met |
 | partition utilization | 52% | 46.9% (die 1,689.12 x 2,052.54 um, core 1,668.96 x 2,044.98 um) | P10, `make final-checks` | within the 10-point margin |
