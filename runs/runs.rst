@@ -270,3 +270,14 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - not routed
      -
      - `top with the reorder pairs about the centre <t9_inner_pairs.rst>`_
+   * - T13
+     - ldm_top
+     - as T11 (scripts of commit cf883de), both LLR windows 400 um wide between the reorder pairs
+     - routing stage, stopped after global route on overflow
+     - +0.717 (global route)
+     - 0
+     - -0.229 (global route, fast)
+     - 811, and 97 after the router's iterations
+     - not routed
+     -
+     - `LLR windows between the reorder pairs <t13_llr_windows.rst>`_
