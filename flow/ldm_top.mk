@@ -14,7 +14,7 @@ top_settings := $(shell sed -n 's/^export \([A-Z_]*\) = \([^$$]*\)$$/\1="\2"/p' 
 top_openroad = env $(top_settings) TOP_BUILD=$(top_build) CHANNEL_VIEWS=$(TOP_VIEWS) \
   openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: top-synth top-floorplan top-scan top-grid top-place top-cts top-route top-eco top-final top-gds top-check top-clean
+.PHONY: top-synth top-floorplan top-scan top-grid top-place top-cts top-route top-eco top-closure top-final top-gds top-check top-clean
 
 top-synth: $(top_synth)
 top-floorplan: $(top_build)/floorplan.odb
@@ -24,6 +24,7 @@ top-place: $(top_build)/place.odb
 top-cts: $(top_build)/cts.odb
 top-route: $(top_build)/route.odb
 top-eco: $(top_build)/eco.odb
+top-closure: $(top_build)/closure.odb
 top-final: $(top_build)/final/6_final.odb
 top-gds: $(top_build)/final/6_final.gds
 
@@ -88,7 +89,15 @@ $(top_build)/eco.hash: flow/ldm_top/eco.tcl flow/ldm_top/open_nets.tcl flow/cloc
     $(top_latency) $(top_common) $(top_build)/route.odb $(top_route_parasitics) FORCE
 	$(top_hash)
 
-$(top_build)/final.hash: flow/ldm_top/final.tcl flow/layout_procs.tcl $(top_common) $(top_build)/eco.odb FORCE
+# A closure pass repairs what the ECO's reroute left, on the ECO's own extraction.
+top_eco_parasitics := $(addprefix $(top_build)/eco_,slow.spef fast.spef)
+$(top_eco_parasitics): $(top_build)/eco.odb ;
+
+$(top_build)/closure.hash: flow/ldm_top/closure.tcl flow/ldm_top/open_nets.tcl flow/layout_procs.tcl flow/ldm_top/route_procs.tcl \
+    $(top_common) $(top_build)/eco.odb $(top_eco_parasitics) FORCE
+	$(top_hash)
+
+$(top_build)/final.hash: flow/ldm_top/final.tcl flow/layout_procs.tcl $(top_common) $(top_build)/closure.odb FORCE
 	$(top_hash)
 
 $(top_build)/final/6_final.odb: $(top_build)/final.hash

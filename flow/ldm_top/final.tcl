@@ -1,6 +1,6 @@
 source flow/ldm_top/setup.tcl
 read_corners
-read_db $build/eco.odb
+read_db $build/closure.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $sdc

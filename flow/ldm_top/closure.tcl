@@ -1,0 +1,234 @@
+source flow/ldm_top/setup.tcl
+source flow/layout_procs.tcl
+source flow/ldm_top/route_procs.tcl
+read_scene_libraries
+read_db $build/eco.odb
+set_dont_use $never_added
+set_max_fanout 8 [current_design]
+file mkdir $build/reports
+set block [ord::get_db_block]
+
+# parasitics of the ECO's own extraction
+read_scenes $build/eco
+report_worst_slack -max > $build/reports/closure_before.rpt
+report_worst_slack -min >> $build/reports/closure_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/closure_before.rpt
+
+# nets named after a port
+# A net that keeps a port's name after the port has moved to another net is written out as a second
+# driver of that port, so it takes a name of its own.
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    puts "closure: net [$net getName] renamed, since port [$bterm getName] is on [[$bterm getNet] getName]"
+    $net rename [$bterm getName]_inner
+  }
+}
+
+# routing view
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set clock_nets [sta::find_all_clk_nets]
+set rule_nets [lmap net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set net
+}]
+set before [snapshot_nets $block]
+set guides [save_guides $block]
+
+# clock arrivals on the extraction
+# The top's register trees came out later after routing than the tree stage allowed for, so the
+# partitions and the top's sinks are brought together here, against the latest partition pin. A
+# padding buffer comes out of a top branch that is late by half its delay or more, but only one of a
+# plain chain delay, since one that drives a long wire saves less than it costs. The router's
+# incremental mode stops on a removed buffer, so this comes before it. Early partition pins and early
+# top branches are then padded, as at the tree stage.
+source flow/clock_procs.tcl
+set channels [instances_of ldm_channel]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pad_cell sg13g2_buf_2
+set pad_delay 0.12
+set model_mean [dict get [read_latency_model slow] mean]
+set pads {}
+
+sta::worst_slack_cmd max
+set pin_times [lmap channel $channels { clock_arrival [get_pins [$channel getName]/core_clk] slow }]
+set latest_pin [tcl::mathfunc::max {*}$pin_times]
+set target [expr {$latest_pin + $model_mean}]
+set top_tap_net [$block findNet clock_top_tap]
+set top_paths [tree_paths $top_tap_net [list [[$top_tap_net getFirstOutput] getInst]]]
+set groups [leaf_groups $top_paths slow]
+set excess {}
+set parent {}
+set depth {}
+dict for {name path} $top_paths {
+  set late [expr {[lindex [dict get $groups [lindex $path end]] 0] - $target}]
+  set up ""
+  set level 0
+  foreach node $path {
+    if {![dict exists $excess $node] || $late < [dict get $excess $node]} {
+      dict set excess $node $late
+    }
+    dict set parent $node $up
+    dict set depth $node [incr level]
+    set up $node
+  }
+}
+set removed {}
+set trimmed {}
+set order [lsort -integer -index 0 [lmap node [dict keys $excess] { list [dict get $depth $node] $node }]]
+foreach node [lmap entry $order { lindex $entry 1 }] {
+  set up [dict get $parent $node]
+  set above [expr {$up eq "" ? 0.0 : [dict get $removed $up]}]
+  set saved 0.0
+  if {[string match clock_pad* [$node getName]]} {
+    set delay [expr {[clock_arrival [get_pins [$node getName]/X] slow] - [clock_arrival [get_pins [$node getName]/A] slow]}]
+    if {$delay < 2 * $pad_delay && [dict get $excess $node] - $above >= 0.5 * $delay} {
+      set saved $delay
+      lappend trimmed [$node getName]
+    }
+  }
+  dict set removed $node [expr {$above + $saved}]
+}
+# remove_buffers, or a destroyed net, left the database so that the next insert_buffer crashed. The
+# loads are moved by hand, and the emptied nets go just before the database is written.
+set emptied {}
+foreach name $trimmed {
+  set pad [$block findInst $name]
+  set input_net [[$pad findITerm A] getNet]
+  set output_net [[$pad findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $pad} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $pad
+  if {[$output_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$output_net getWire]
+  }
+  foreach guide [$output_net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  lappend emptied $output_net
+}
+puts [format "closure: %d padding buffers out of late top branches, target %.3f ns at slow" [llength $trimmed] $target]
+
+routing_view
+global_route -start_incremental
+timing_view
+
+sta::worst_slack_cmd max
+foreach channel $channels time $pin_times {
+  set cells [expr {round(($latest_pin - $time) / $pad_delay)}]
+  if {$cells > 0} {
+    lassign [centre_of [list [get_pins [$channel getName]/core_clk]]] x y
+    chain_ahead [list [get_pins [$channel getName]/core_clk]] $cells $pad_cell [list $x [expr {$y - 10.0}]]
+  }
+  puts [format "closure: %s pin at %.3f ns, %d padding buffers" [$channel getName] $time $cells]
+}
+set target [expr {[pin_arrival slow] + $model_mean}]
+set top_paths [tree_paths $top_tap_net [list [[$top_tap_net getFirstOutput] getInst]]]
+pad_early_branches $top_paths $target $pad_cell $pad_delay
+set top_sinks [lmap name [dict keys $top_paths] { get_pins $name }]
+puts [format "closure: %d padding buffers in, top sinks %.3f %.3f %.3f ns at slow, partitions' mean sink %.3f ns" \
+  [llength $pads] {*}[arrival_figures $top_sinks slow] $target]
+
+# slew and capacitance on the extraction
+# repair_design judges nets by its own estimates, on which a detoured route is short, so the misses of
+# the extraction are taken from the report. A cell driver takes the next size of its family. A
+# partition output, whose model has a weak driver, or a cell without a larger size gets a buffer at its
+# pin. Each such net is routed again.
+set electrical [open $build/reports/closure_before.rpt]
+set drivers {}
+foreach line [split [read $electrical] \n] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  }
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  dict set drivers [get_full_name $driver] $driver
+}
+close $electrical
+dict for {name driver} $drivers {
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock] && [regexp {^(.*_)(\d+)$} $master -> family size]} {
+    set resized 0
+    foreach larger [list [expr {$size * 2}] [expr {$size * 4}]] {
+      if {[llength [get_lib_cells -quiet */$family$larger]] && [replace_cell [get_cells -of_objects $driver] $family$larger]} {
+        puts "closure: $name from $master to $family$larger"
+        set resized 1
+        break
+      }
+    }
+    if {$resized} continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  set step [expr {[[$inst getMaster] isBlock] ? -10.0 : 0.0}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $driver]] \
+    -buffer_name electrical_buffer -net_name electrical_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + $step}]]
+  puts "closure: buffer at $name"
+}
+
+# repair
+# Hold is repaired only to 0.03 ns here, since the ECO already took every endpoint to its margin and
+# each new buffer beside the partition pins crowds their escape.
+remove_fillers
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement
+
+# reroute what changed
+set changed [destroy_changed_wires $block $before]
+puts "closure: [llength $changed] nets to route again"
+routing_view
+set report_before [glob -nocomplain -tails -directory [pwd] *]
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/closure_congestion.rpt
+# The router keeps only a pointer to the report name, so its report can come out under a garbled name
+# in the working folder. Such a file is moved to the name asked for.
+foreach name [glob -nocomplain -tails -directory [pwd] *] {
+  if {$name ni $report_before && ![regexp {^[[:print:]]+$} $name]} {
+    file rename -force -- [file join [pwd] $name] $build/reports/closure_congestion.rpt
+  }
+}
+detail_view
+puts "closure: own guides back on [restore_guides $block $guides] nets"
+
+set threads [thread_count]
+set_thread_count $::env(DETAILED_ROUTE_THREADS)
+detailed_route -output_drc $build/reports/closure_drc.rpt -verbose 1
+antenna_rounds $block $build/reports/closure_antenna closure_diode detail_view $build/reports/closure_drc.rpt
+mend_open_nets $block $build/closure_mend detail_view $build/reports/closure_drc.rpt
+set_thread_count $threads
+check_antennas -report_file $build/reports/closure_antenna.rpt
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+timing_view
+foreach net $emptied {
+  odb::dbNet_destroy $net
+}
+
+write_db $build/closure.odb
+
+# reports on the same extraction as sign-off's
+extract_corners $build/closure
+dict for {corner files} $corner_libraries {
+  read_spef -name $corner $build/closure_$corner.spef
+}
+check_routed_nets $block $build/reports/closure_annotation.rpt
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  puts "closure, $scene: setup wns [format %.3f [sta::worst_slack -max -scene $scene]]\
+    hold wns [format %.3f [sta::worst_slack -min -scene $scene]]"
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded \
+    > $build/reports/closure_setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded \
+    > $build/reports/closure_hold_$scene.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/closure_electrical.rpt
