@@ -135,6 +135,60 @@ set top_sinks [lmap name [dict keys $top_paths] { get_pins $name }]
 puts [format "closure: %d padding buffers in, top sinks %.3f %.3f %.3f ns at slow, partitions' mean sink %.3f ns" \
   [llength $pads] {*}[arrival_figures $top_sinks slow] $target]
 
+# fabric clock port registers
+# Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival. A few gated
+# staging words spread over a millimetre got a third tree level and arrive 0.7 ns after the mean, so
+# the earlier fabric branches are padded up to half a nanosecond short of the latest sink.
+set fabric_paths [tree_paths [$block findNet hclk]]
+set fabric_sinks [lmap name [dict keys $fabric_paths] { get_pins $name }]
+set fabric_before [arrival_figures $fabric_sinks slow]
+set fabric_target [expr {[lindex $fabric_before 2] - 0.5}]
+set pads {}
+pad_early_branches $fabric_paths $fabric_target $pad_cell $pad_delay
+puts [format "closure: hclk sinks %.3f %.3f %.3f ns at slow, %d padding buffers to %.3f ns, then %.3f %.3f %.3f ns" \
+  {*}$fabric_before [llength $pads] $fabric_target {*}[arrival_figures $fabric_sinks slow]]
+
+# slow clock edges
+# Sign-off allows 150 ps at a clock pin at typical, about 0.2 ns at slow. Some leaf nets reach
+# registers up to 1.8 mm apart, so the sinks of such a net are grouped within 150 um, and every group
+# but the one nearest the driver gets a buffer of its own.
+set slow_nets {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 0.2} {
+    dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+set split 0
+foreach name [dict keys $slow_nets] {
+  set net [get_nets $name]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  lassign [lrange [[sta::sta_to_db_pin $driver] getAvgXY] 1 2] driver_x driver_y
+  set loads [lsort -real -index 0 [lmap pin [get_pins -of_objects $net -filter "direction == input"] {
+    list {*}[lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] $pin
+  }]]
+  set groups {}
+  set group {}
+  foreach load $loads {
+    if {[llength $group] && [lindex $load 0] - [lindex $group 0 0] > 150 * $dbu} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $load
+  }
+  lappend groups $group
+  if {[llength $groups] < 2} continue
+  set nearest [lindex [lsort -real -index 0 [lmap group $groups {
+    list [tcl::mathfunc::min {*}[lmap load $group { expr {abs([lindex $load 0] - $driver_x) + abs([lindex $load 1] - $driver_y)} }]] $group
+  }]] 0 1]
+  foreach group $groups {
+    if {$group eq $nearest} continue
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group { lindex $load 2 }] -buffer_name clock_split \
+      -net_name clock_split_net -location [centre_of [lmap load $group { lindex $load 2 }]]
+    incr split
+  }
+}
+puts "closure: [dict size $slow_nets] clock nets with edges over 0.2 ns at slow, $split buffers at their far sinks"
+
 # slew and capacitance on the extraction
 # repair_design judges nets by its own estimates, on which a detoured route is short, so the misses of
 # the extraction are taken from the report. A cell driver takes the next size of its family. A
