@@ -166,7 +166,7 @@ Clock latency model
 
 The partition's latency model gives the insertion from its ``core_clk`` pin to its flops and SRAM clock pins, as minimum, mean and maximum, at each corner. It is written by the partition's view stage from the routed partition with its extracted parasitics. At slow it is 1.550, 1.648 and 1.746 ns, at typical 0.970, 1.036 and 1.100 ns, and at fast 0.650, 0.695 and 0.743 ns (run P11).
 
-The top's clock tree places each partition pin at the block's mean insertion less the model's mean, and pads the top's own branches to the partitions' mean sink. A chip that instantiates ``ldm_channel`` elsewhere, or times the block flat, must do the same: the arrival at the partition pin plus the model is the insertion of every sink inside it. The model must match flat extracted insertion at all four instances within 150 ps.
+The top's clock tree places each partition pin at the block's mean insertion less the model's mean, and pads the top's own branches to the partitions' mean sink. A chip that instantiates ``ldm_channel`` elsewhere, or times the block flat, must do the same: the arrival at the partition pin plus the model is the insertion of every sink inside it. The model must match flat extracted insertion at all four instances within 150 ps. In run T11 it matched within 20 ps at every instance and corner.
 
 Hold at the ports
 -----------------
@@ -256,13 +256,247 @@ The port budgets and a table of insertion and skew per instance and per macro gr
 Insertion and skew
 ------------------
 
-``make flat-timing`` writes the table of insertion and skew per instance and per macro group (flops, 2048x64 and 256x32 SRAMs) at the slow and fast corners from the final databases of both levels, with the arrival spread and the skew with the 5% derates after pessimism removal. The table is not yet part of these notes, because the top has not reached a final database on partition P11. The last tree-stage estimate is in the README.
+``make flat-timing`` (``scripts/flat_timing.tcl``) times both levels flat from their sign-off netlists and parasitics, and writes the table below of insertion per instance and per macro group at the slow and fast corners, with the arrival spread and the skew with the 5% derates after pessimism removal. The table is generated. It comes from run T11 on partition P12 (scripts of commit 7d15001), whose top is not closed, so its top rows and totals miss the 5.1 ns insertion and the 0.7 ns skew. Each partition's spread and the latency model are as handed over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Corner
+     - Pins
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Spread (ns)
+     - Late max (ns)
+     - Early min (ns)
+     - Skew with OCV (ns)
+   * - u_channel0
+     - slow
+     - 3595
+     - 4.720
+     - 4.817
+     - 4.916
+     - 0.196
+     - 5.162
+     - 4.484
+     - 0.319
+   * - u_channel0
+     - fast
+     - 3595
+     - 2.059
+     - 2.104
+     - 2.151
+     - 0.093
+     - 2.259
+     - 1.956
+     - 0.135
+   * - u_channel0 2048x64 SRAMs
+     - slow
+     - 4
+     - 4.781
+     - 4.816
+     - 4.857
+     - 0.076
+     - 5.100
+     - 4.542
+     - 0.176
+   * - u_channel0 2048x64 SRAMs
+     - fast
+     - 4
+     - 2.089
+     - 2.102
+     - 2.128
+     - 0.039
+     - 2.234
+     - 1.984
+     - 0.080
+   * - u_channel1
+     - slow
+     - 3595
+     - 4.722
+     - 4.820
+     - 4.918
+     - 0.196
+     - 5.164
+     - 4.486
+     - 0.319
+   * - u_channel1
+     - fast
+     - 3595
+     - 2.053
+     - 2.098
+     - 2.146
+     - 0.093
+     - 2.253
+     - 1.950
+     - 0.135
+   * - u_channel1 2048x64 SRAMs
+     - slow
+     - 4
+     - 4.784
+     - 4.819
+     - 4.859
+     - 0.076
+     - 5.102
+     - 4.545
+     - 0.176
+   * - u_channel1 2048x64 SRAMs
+     - fast
+     - 4
+     - 2.083
+     - 2.097
+     - 2.122
+     - 0.039
+     - 2.228
+     - 1.979
+     - 0.080
+   * - u_channel2
+     - slow
+     - 3595
+     - 4.578
+     - 4.675
+     - 4.774
+     - 0.196
+     - 5.013
+     - 4.349
+     - 0.319
+   * - u_channel2
+     - fast
+     - 3595
+     - 1.949
+     - 1.994
+     - 2.042
+     - 0.093
+     - 2.144
+     - 1.852
+     - 0.135
+   * - u_channel2 2048x64 SRAMs
+     - slow
+     - 4
+     - 4.640
+     - 4.674
+     - 4.715
+     - 0.076
+     - 4.951
+     - 4.408
+     - 0.176
+   * - u_channel2 2048x64 SRAMs
+     - fast
+     - 4
+     - 1.979
+     - 1.993
+     - 2.018
+     - 0.039
+     - 2.119
+     - 1.880
+     - 0.080
+   * - u_channel3
+     - slow
+     - 3595
+     - 4.551
+     - 4.648
+     - 4.747
+     - 0.196
+     - 4.985
+     - 4.323
+     - 0.319
+   * - u_channel3
+     - fast
+     - 3595
+     - 1.940
+     - 1.985
+     - 2.033
+     - 0.093
+     - 2.134
+     - 1.843
+     - 0.135
+   * - u_channel3 2048x64 SRAMs
+     - slow
+     - 4
+     - 4.613
+     - 4.648
+     - 4.688
+     - 0.076
+     - 4.923
+     - 4.382
+     - 0.176
+   * - u_channel3 2048x64 SRAMs
+     - fast
+     - 4
+     - 1.970
+     - 1.984
+     - 2.009
+     - 0.039
+     - 2.110
+     - 1.871
+     - 0.080
+   * - ldm_top own sinks
+     - slow
+     - 4629
+     - 5.038
+     - 5.251
+     - 5.563
+     - 0.525
+     - 5.841
+     - 4.786
+     - 0.845
+   * - ldm_top own sinks
+     - fast
+     - 4629
+     - 2.193
+     - 2.295
+     - 2.440
+     - 0.246
+     - 2.562
+     - 2.084
+     - 0.394
+   * - ldm_top 256x32 SRAMs
+     - slow
+     - 4
+     - 5.157
+     - 5.315
+     - 5.558
+     - 0.401
+     - 5.836
+     - 4.899
+     - 0.733
+   * - ldm_top 256x32 SRAMs
+     - fast
+     - 4
+     - 2.237
+     - 2.324
+     - 2.436
+     - 0.198
+     - 2.558
+     - 2.126
+     - 0.348
+   * - all sinks
+     - slow
+     - 19009
+     - 4.551
+     - 4.865
+     - 5.563
+     - 1.012
+     - 5.841
+     - 4.323
+     - 1.342
+   * - all sinks
+     - fast
+     - 19009
+     - 1.940
+     - 2.106
+     - 2.440
+     - 0.500
+     - 2.562
+     - 1.843
+     - 0.646
 
 Not checked
 -----------
 
-- The block has not been timed flat with a final top database on partition P11, and its insertion and skew rest on tree-stage estimates.
-- The scan shift simulation checks chain lengths and the data shifted, not the order of the flops against the listing, and runs without delays.
+- The top has no final database that meets its insertion, skew and clock targets, so the block's clock figures above are those of a top that is not closed.
+- The scan shift simulation checks chain lengths and the data shifted, not the order of the flops against the listing, and runs without delays. It has not run on the netlist of run T11.
 - The top's DRC leaves out the kit's extra rules, as its release run does for a block of over 10,000 cells.
 - No ATPG has been run.
 

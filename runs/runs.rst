@@ -251,13 +251,13 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
    * - T11
      - ldm_top
      - commit 5e4903b RTL, scripts of commit 7d15001, ``make top-gds NUM_CORES=6`` on partition P12, srams in pairs 900 um apart about the centre, macro grid's Metal5 straps at 40 um
-     - routing stage: global route, detailed route to 0 violations, two antenna rounds and extraction with no open net; the runs ended with the session during the ECO
-     - -1.099 (routed, extracted)
-     - -14.397
-     - -0.125 (routed, extracted, fast)
+     - sign-off: SIGNOFF FAIL on scan_out drivers, setup, electrical, clocks and the die goal; routing, DRC, LVS, antennas, parasitics and equivalence pass (routed: -1.099 ns, TNS -14.397, hold -0.125 ns)
+     - -0.300
+     - -1.214
+     - -0.0002 (fast)
      - 508, and 0 after the router's iterations
-     - 0 router violations
-     -
+     - 0
+     - 904,507
      - `top through make with the inner pairs <t11_top_inner_pairs.rst>`_
    * - T12
      - ldm_top
