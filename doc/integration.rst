@@ -496,7 +496,7 @@ Not checked
 -----------
 
 - The top has no final database that meets its insertion, skew and clock targets, so the block's clock figures above are those of a top that is not closed.
-- The scan shift simulation checks chain lengths and the data shifted, not the order of the flops against the listing, and runs without delays. It has not run on the netlist of run T11.
+- The scan shift simulation checks chain lengths and the data shifted, not the order of the flops against the listing, and runs without delays. On the netlist of run T11 the eight ``core_clk`` chains bypass the top's segment, because that netlist joins the last partition's ``scan_out`` straight to the port.
 - The top's DRC leaves out the kit's extra rules, as its release run does for a block of over 10,000 cells.
 - No ATPG has been run.
 

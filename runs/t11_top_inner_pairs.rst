@@ -181,3 +181,17 @@ Flat timing
      - 5.563
 
 Insertion reached 5.563 ns against 5.1, the spread 1.012 ns and the skew with the derates 1.342 ns against 0.7. The latency model lies within 20 ps of flat insertion at every instance and corner. Against the tree stage's estimate, the partition pins came 0.38 to 0.55 ns later (the configuration allows 0.37 ns) and the top's own sinks 0.83 ns later (it allows 0.21 ns), so the top ends up half a nanosecond behind the partitions. Flat hold also missed by 0.098 ns in ``func`` and 0.107 ns in ``shift`` at fast.
+
+Own checks
+----------
+
+On the final database and netlist of this run, run by hand with the commands of ``make top-scan-shift hold-area final-checks``:
+
+.. code-block:: text
+
+    hold cells: 1775, 28985.0 um2 of 904507.4 um2 standard cells (3.20%), limit 10%
+    utilization: 43.0% (902780 um2 of cells over 2099497 um2), target 43%
+    check_floorplan ldm_top: pass
+    chain 0: FAIL, 2374 flops listed, but the pattern comes out after 1796, 578 short
+
+Every ``core_clk`` chain comes out 578 flops short, which is the top's own segment, and both ``hclk`` chains pass. The written netlist connects the last partition's ``scan_out`` pins to nets named ``scan_out[k]``, which Verilog takes as the ports, so the simulation reads the partition's output at the port. It is the same fault as sign-off's two drivers on ``scan_out``.

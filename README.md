@@ -29,13 +29,13 @@ Partition figures are from `signoff run` on run P11 (commit 5fac0ba, `make chann
 | clock pins and port registers (sign-off) | clock pin slew at most 150 ps at typical, port registers within 0.6 ns of the mean | 404 ps at 46 pins; `hclk` port registers 0.707 ns after the mean | T11 | open |
 | partition clock spread | (part of the skew budget) | latency model 1.550 to 1.746 ns at slow (0.196 ns) | P11 | |
 | latency model against flat insertion | within 150 ps | 20 ps at most, all four instances, three corners | T11, `make flat-timing` | met |
-| hold buffers | under 10% of cell area | partition 0.54% (224 cells at the tree stage), top 2.65% (1,406 cells, run T5) | P11, T5 | met |
+| hold buffers | under 10% of cell area | partition 0.54% (224 cells at the tree stage), top 3.20% (1,775 cells, 28,985 um2) | P11, T11, `make hold-area` | met |
 | static IR drop | 1.5% per level | partition 0.07% (0.86 mV), top 0.09% (1.07 mV, 70 feed points a supply on a 500 um grid) | P11, T11 | met |
 | partition utilization | 52% | 52.4% | P11, floorplan check | met |
 | top utilization (south strip) | 54% | sized for 43%; at 54% the first global route overflowed by 7,572 (T4), 8,528 with the macros in pairs (T8), 612,708 with per-channel regions (T8) and 2,021 after placement and 6,107 after the tree with the pairs about the centre (T12) | T4, T8, T12 | open |
 | partition cells | estimate 17,000, ceiling 34,000 (1.5 times at synthesis) | 40,262 logic cells | P11 | within the ceiling's 1.5 times, well over the estimate |
 | top cells | estimate 11,000, ceiling 22,000 | 21,861 logic cells, 23,478 cells at synthesis | T11 | over the estimate |
-| scan shift through every chain | every chain intact | partition 8 chains, top 10 chains | P10, T5, `make channel-scan-shift top-scan-shift` | met for T5's chain order, not run on T11 |
+| scan shift through every chain | every chain intact | partition 8 chains pass; top: the 2 `hclk` chains pass, the 8 `core_clk` chains come out 578 flops short, bypassing the top's segment through the `scan_out` net name | P10, T11, `make channel-scan-shift top-scan-shift` | open |
 | four-state reset simulation | no control output unknown | both levels pass | `make reset-x` | met |
 | RTL coverage | 90% of lines and branches | 99.3% and 98.8% (partition), 99.3% and 98.9% (top) | P11, T11 | met |
 | mutants | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | P11, T11 | met |
@@ -51,7 +51,7 @@ Partition figures are from `signoff run` on run P11 (commit 5fac0ba, `make chann
 - The top's strip is sized for 43% against 54%. Four attempts at 54% are on record (T4, T8, T12), and the die-area goal is missed with it.
 - The scan stitch left the last partition's scan output net with the port's name, so the written netlist shows a second driver on `scan_out`. The stitch now renames that net, and the closure stage renames it on a database built before (not yet through a build from placement).
 - The top's mutants pass at exactly the bar (26 of 30). Survivor "top 25" in a cancel unit's stall condition meets a directed stall phase of the bench and still survives, because no rule of the specification tells its later tuple entry apart ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
-- The scan shift simulation checks chain lengths and the data shifted, not the order of the flops against the listing, and runs without delays. It has not run on run T11's netlist.
+- The scan shift simulation checks chain lengths and the data shifted, not the order of the flops against the listing, and runs without delays. On run T11's netlist it fails the eight `core_clk` chains, for the cause of the structure failure above.
 - Sign-off compares the partition's netlist with its RTL only with `scan_en` at 0, and 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P12).
 - The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
 - Release 1.0 needs one `make signoff` from a clean checkout. It takes longer than the top's routing stage alone (3 h 20 min on eight threads), and has not been run.
