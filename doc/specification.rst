@@ -502,6 +502,30 @@ Hold is tightest on the tuple hop to ``u_channel1`` and ``u_channel2``, whose wi
 
 Partition port budgets are 60% of the period (6.94 ns) for inputs and outputs at first. They are replaced by figures from the placed top.
 
+As built, flat at slow on run T11 with partition P12, the segments measure as follows. The top's sinks come out later than planned, because the top's register trees gained 0.83 ns in routing against the 0.21 ns that the tree stage allowed for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - planned at slow
+     - measured at slow (mean)
+   * - end of the shared root segment
+     - 1.9 ns
+     - 1.84 ns
+   * - partition clock pins
+     - 3.1 ns
+     - 2.98 to 3.15 ns
+   * - partition pin to its sinks
+     - 1.5 ns
+     - 1.67 ns (latency model 1.65 ns)
+   * - partition sinks
+     - 4.6 ns
+     - 4.65 to 4.82 ns
+   * - the top's own sinks
+     - 4.6 ns
+     - 5.25 ns (5.04 to 5.56 ns)
+
 Power
 -----
 
@@ -521,6 +545,8 @@ The supplies are ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are 
      - 1.5%
 
 The top is fed at points on its TopMetal2 straps on a 500 um grid, where the chip's bumps would land. Because the partition's drop adds to the top's, the 3% limit on each rail is shared as 1.5% in the partition and 1.5% at the top.
+
+The measured static drop is 0.07% (0.86 mV) in the partition (run P11) and 0.09% (1.07 mV) at the top (run T11), 0.16% in all.
 
 Scan
 ----
