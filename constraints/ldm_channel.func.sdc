@@ -13,8 +13,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # scan enable
 if {[info exists ::env(SCAN_EN)]} {
-  # Sign-off passes SCAN_EN to hold scan_en at 0 in functional mode. The flow leaves it free, so
-  # that the shift paths through the scan flops get hold repair from this same file.
+  # Sign-off sets SCAN_EN to hold scan_en at 0. The flow leaves scan_en free so that hold repair
+  # also covers the shift paths through the scan flops.
   set_case_analysis $::env(SCAN_EN) [get_ports scan_en]
 }
 
@@ -56,9 +56,8 @@ set_output_delay {*}$outside -max 6.944 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # scan chain ends in the flow
-# The flow leaves scan_en free, so the chain ends read as functional paths. They are not: each chain
-# reaches scan_out through an AND with scan_en and a lockup latch, so scan_out is constant in functional
-# mode, where sign-off holds scan_en at 0 and finds no path. Their setup is timed in mode shift.
+# Setup to scan_out is cut while the flow leaves scan_en free. Each chain ends in an AND with scan_en
+# and a lockup latch, so scan_out is constant in functional mode, and its setup is timed in mode shift.
 if {![info exists ::env(SCAN_EN)]} {
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }

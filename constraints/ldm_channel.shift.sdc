@@ -12,7 +12,7 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan enable
-# Held at 1 for the whole mode, so that only the shift paths through the flops' scan inputs are timed.
+# scan_en is held at 1 so that only the shift paths through the scan inputs are timed.
 set_case_analysis 1 [get_ports scan_en]
 
 # boundary electrical

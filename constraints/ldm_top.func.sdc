@@ -20,8 +20,9 @@ set_timing_derate -late 1.05 -net_delay
 # test_mode only bypasses the reset synchronizers for scan, and is tied low in functional use.
 set_case_analysis 0 [get_ports test_mode]
 
-# Sign-off sessions pass SCAN_EN to hold scan_en at 0 in functional mode. The flow leaves it free,
-# so that the shift paths through the scan flops get hold repair from the same SDC.
+# scan enable
+# Sign-off sets SCAN_EN to hold scan_en at 0. The flow leaves scan_en free so that hold repair also
+# covers the shift paths through the scan flops.
 if {[info exists ::env(SCAN_EN)]} {
   set_case_analysis $::env(SCAN_EN) [get_ports scan_en]
 }
@@ -73,15 +74,15 @@ set_output_delay {*}$fabric_edge -max 4.6 $fabric_scan_outputs
 set_output_delay {*}$fabric_edge -min 0.0 $fabric_scan_outputs
 
 # apply request into the core domain
-# The request is a level that stays high until the acknowledge is seen, and it enters the core domain only
-# through the first stage of its ldm_sync. One core period keeps the wire short enough for a fixed latency.
+# The request is a level held until it is acknowledged, and only the first stage of its ldm_sync
+# samples it. One core period bounds the wire so that the crossing latency stays fixed.
 set request_sync [get_pins -hierarchical {*u_request_sync.first_stage*/D}]
 set_max_delay 11.574 -ignore_clock_latency -to $request_sync
 set_false_path -hold -to $request_sync
 
 # acknowledge and status bits into the fabric domain
-# Acknowledge, applied and mark error are levels, each taken by its own ldm_sync in the hclk domain. They
-# are separate flags, so no bit has to arrive together with another. One hclk period bounds the wire.
+# Acknowledge, applied and mark error are separate levels, each sampled by its own ldm_sync in the hclk
+# domain, so no two bits need to arrive together. One hclk period bounds the wire.
 set status_sync [get_pins -hierarchical {*u_acknowledge_sync.first_stage*/D *u_applied_sync.first_stage*/D *u_mark_error_sync.first_stage*/D}]
 set_max_delay 20.0 -ignore_clock_latency -to $status_sync
 set_false_path -hold -to $status_sync
@@ -93,31 +94,29 @@ set_max_delay 20.0 -ignore_clock_latency -to $core_state_sync
 set_false_path -hold -to $core_state_sync
 
 # staging registers read by the core domain
-# The staging words are held while a channel's request is high, because writes to them get an ERROR then.
-# The bridge and the reorder read them only after the synchronized request, at least a core period after
-# the request reached its synchronizer, so one core period from the staging flops keeps every bit settled.
+# The staging words are held while a channel's request is high, since writes to them then get an ERROR.
+# The bridge and the reorder read them at least a core period after the request reaches its
+# synchronizer, so one core period from the staging flops is enough.
 set staging [get_cells -hierarchical {*u_ahb_regs.gen_staging*word_value*}]
 set_max_delay 11.574 -ignore_clock_latency -from $staging -to [get_clocks core_clk]
 set_false_path -hold -from $staging -to [get_clocks core_clk]
 
 # scan enable in the flow
-# Left free in the flow, scan_en reaches both clock domains and the partitions' own enable trees, but it
-# only switches between shift and capture at the tester's pace. The flow bounds it by the 40 ns shift period.
+# While the flow leaves scan_en free it reaches both clock domains and the partitions, but it only
+# switches at the tester's pace. The flow bounds it by the 40 ns shift period.
 if {![info exists ::env(SCAN_EN)]} {
   set_max_delay 40.0 -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }
 
 # scan chain ends
-# Each chain reaches scan_out through an AND with scan_en and then its lockup latch, so with scan_en at 0
-# the latch passes a constant and scan_out stays low. The latch still launches from its clock pin, which
-# case analysis does not stop, so the ports are cut in this mode. The top bench checks that scan_out
-# stays low in every functional run. Their timing is signed off in mode shift.
+# The ports are cut because the lockup latch still launches from its clock pin, which case analysis
+# does not stop. With scan_en at 0 the AND ahead of the latch holds scan_out low, and the top testbench
+# checks this in every functional run. The ports are timed in mode shift.
 set_false_path -to [get_ports {scan_out[*]}]
 
 # scan chain links between the partitions
-# With scan_en low, each partition holds its scan_out constant through an AND with scan_en and its flops
-# ignore their scan inputs, but the partition's Liberty view carries no case analysis. The links from a
-# partition's scan_out to the next partition and to the top's own chain segment are therefore cut in this
-# mode. They are timed in mode shift, and flat in both modes.
+# The links from each partition's scan_out are cut in this mode. With scan_en low the partition holds
+# scan_out constant, but its Liberty view carries no case analysis. The links are timed in mode shift,
+# and flat in both modes.
 set_false_path -through [get_pins {u_channel*/scan_out[*]}]

@@ -15,8 +15,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # shift mode
-# Both are held at 1 for the whole mode: every flop takes its scan input, the clock gates are open and
-# the reset ports reach the flops around their synchronizers.
+# Both are held at 1 for the whole mode. Every flop then takes its scan input, the clock gates are open
+# and the reset ports reach the flops around their synchronizers.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
@@ -60,8 +60,8 @@ set_output_delay {*}$fabric_edge -max 16.0 $fabric_outputs
 set_output_delay {*}$fabric_edge -min 0.0 $fabric_outputs
 
 # clock domain crossings
-# The two shift clocks come from separate tester channels with no fixed phase, and the timer keeps the
-# D-pin checks of the scan flops even with scan_en held. So every crossing keeps its functional bound.
+# Every crossing keeps its functional bound. The two shift clocks have no fixed phase, and the timer
+# still checks the D pins of the scan flops with scan_en held.
 
 # apply request, a level taken by the bridge's ldm_sync
 set request_sync [get_pins -hierarchical {*u_request_sync.first_stage*/D}]

@@ -13,9 +13,8 @@ proc read_latency_model {corner} {
 }
 
 # clock arrivals
-# The midpoint of the early and late arrival of the rising edge at one corner leaves the derates out,
-# so that it compares with the latency model. The early or late arrival alone keeps them. With modes
-# loaded, the functional mode's scene at that corner gives the arrival.
+# The midpoint of the early and late arrival leaves the derates out, so that it compares with the
+# latency model. With modes loaded, the functional scene at the corner is used.
 proc clock_arrival {pin corner {side mid}} {
   set vertex [lindex [$pin vertices] 0]
   set times {min {} max {}}
@@ -49,8 +48,7 @@ proc mean_arrival {pins corner} {
   return [lindex [arrival_figures $pins $corner] 1]
 }
 
-# Every register, latch and macro clock pin below a clock net, with the buffers and gates on the way
-# to it, from the top of the tree down. Antenna diodes are no sinks.
+# clock sinks and their paths
 proc tree_paths {net {above {}}} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -70,8 +68,9 @@ proc tree_paths {net {above {}}} {
   return $found
 }
 
-# Each clock tree buffer and its output net get names of their own. They differ, because a SPEF
-# reader takes a net's node for the pin of a like-named instance.
+# named clock buffers
+# A buffer and its net get different names, because a SPEF reader takes a net's node for the pin of
+# an instance with the same name.
 proc clock_buffer {name cell loads x y} {
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $loads \
     -buffer_name ${name}_buffer -net_name $name -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]]]
@@ -89,7 +88,7 @@ proc pin_arrival {corner} {
   return [mean_arrival [lmap channel $::channels { get_pins [$channel getName]/core_clk }] $corner]
 }
 
-# Each group is the set of sinks on one leaf net, keyed by the net's driver, with their mean arrival.
+# sinks by leaf driver, with their mean arrival
 proc leaf_groups {paths corner} {
   sta::worst_slack_cmd max
   set members {}
@@ -102,8 +101,7 @@ proc leaf_groups {paths corner} {
   }]
 }
 
-# Padding for a sink of its own goes at the sink, not at the leaf's driver, which can be a millimetre
-# away on a net that also feeds the tree.
+# Padding for a single sink is placed at the sink, because the leaf's driver can be a millimetre away.
 proc centre_of {pins} {
   set points [lmap pin $pins { lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2 }]
   return [list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points] / double($::dbu)}] \
@@ -120,11 +118,9 @@ proc chain_ahead {loads cells cell location} {
 }
 
 # padding of a tree
-# Padding buffers go in from the top of the tree down, each ahead of the highest buffer or gate whose
-# leaves are all early by at least its delay, so that a whole branch shares them. The first ahead of
-# the tap is the branch's own delay. Above the leaves the count is rounded down, and at the leaves to
-# the nearest. Sinks on a net that also feeds the tree further down get theirs at their own pins, as
-# does a sink that is early against its own net by two delays or more.
+# Padding goes in from the top down, ahead of the highest buffer or gate whose leaves are all early by
+# at least one delay, so that a whole branch shares it. Sinks on a net that also feeds the tree, and
+# sinks early against their own net by two delays or more, are padded at their own pins.
 proc pad_early_branches {paths target pad_cell pad_delay} {
   set groups [leaf_groups $paths slow]
   set lack {}
@@ -174,10 +170,9 @@ proc pad_early_branches {paths target pad_cell pad_delay} {
 }
 
 # delay cells at sram data pins
-# The write data of an sram needs more hold than any register, so its delay cells go right at the pin
-# edge, where they add no wire to the other loads of the driving net. An sg13g2_dlygate4sd3_1 is
-# counted at 0.5 ns, a little under its delay at the slow corner. Each pin that matches one of the
-# patterns and lies short of the margin gets enough of them, and the count is returned.
+# SRAM write data needs more hold than any register, so the delay cells go at the pin edge, where they
+# add no wire to the other loads. An sg13g2_dlygate4sd3_1 is counted at 0.5 ns, a little under its
+# delay at the slow corner.
 proc sram_hold_cells {macro_name patterns margin} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set delay_per_cell 0.5

@@ -1,8 +1,6 @@
-# shared by the routing, ECO and final stages of both levels
-
 # net snapshot
-# A resized cell keeps its name and place but not its pin shapes, so the master counts too. Without it,
-# run P7 left four nets open at resized port and fanout buffers.
+# The master is recorded too, because a resized cell keeps its name and place but not its pin shapes
+# (run P7).
 proc net_state {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -22,8 +20,7 @@ proc snapshot_nets {block} {
   return $state
 }
 
-# Wires stay wherever a net kept its pins and their cells stayed in place. The names of the nets whose
-# wires went are returned.
+# wires of changed nets
 proc destroy_changed_wires {block before} {
   set changed {}
   foreach net [$block getNets] {
@@ -40,10 +37,9 @@ proc destroy_changed_wires {block before} {
 }
 
 # extraction for timing
-# Sign-off extracts with the kit's cut resistances, not the platform's, and takes the rules'
-# capacitance 12% up at the slow corner and 12% down at the fast one. The flow's routed timing does
-# the same, so that its repairs aim at sign-off's figures. Run it after the database is written,
-# because extraction drops the router's patches.
+# Extraction uses the kit's cut resistances and sign-off's capacitance scale at each corner, so that
+# repairs aim at sign-off's figures. Run it after the database is written, because extraction drops
+# the router's patches.
 proc extract_corners {prefix} {
   set tech [ord::get_db_tech]
   foreach {layer ohms} $::env(EXTRACTION_CUT_OHMS) {
@@ -75,9 +71,8 @@ proc scale_spef {source target scale} {
 }
 
 # open and unrouted nets
-# The router counts no open net among its violations. After extraction, a driver that its net's
-# parasitics reach only in part sits on an open net, and a net of two or more pins without wires is
-# unrouted. Either stops the stage.
+# The router does not count open nets as violations, so a driver that extraction reaches only in part
+# is taken as an open net.
 proc check_routed_nets {block report} {
   report_parasitic_annotation -report_unannotated > $report
   set text [exec cat $report]
@@ -105,11 +100,9 @@ proc check_routed_nets {block report} {
 }
 
 # antenna diodes on routed nets
-# Each gate pin that check_antennas reports in violation gets an sg13g2_antennanp beside it. Only the
-# diodes may move in the legalization that follows, so that no other wire is cut. The names of the
-# nets that took a diode are returned, and their routes must be redone. repair_antennas is not used
-# after detailed routing, because its own global route dropped the h-tree's non-default rule and left
-# guides that the detailed router refused (DRT-0352, run T6).
+# Only the new diodes may move in the legalization, so that no other wire is cut. repair_antennas is
+# not used after detailed routing, because its global route dropped the h-tree's non-default rule and
+# left guides that the detailed router refused (DRT-0352, run T6).
 proc insert_antenna_diodes {block report prefix} {
   set pins {}
   set net ""

@@ -6,8 +6,9 @@ channel_common := flow/ldm_channel/setup.tcl $(channel_config) constraints/ldm_c
 channel_views := $(addprefix $(channel_build)/views/ldm_channel,.lef _slow.lib _typ.lib _fast.lib _latency_slow.txt _latency_typ.txt _latency_fast.txt)
 channel_early_views := $(addprefix $(channel_build)/early_views/ldm_channel,.lef _slow.lib _typ.lib _fast.lib)
 
-# The OpenROAD stages get the plain settings of config.mk in their environment. Lines that need make
-# to expand them are for the ORFS synthesis alone.
+# stage environment
+# Only the plain settings of config.mk reach the OpenROAD stages. Lines that need make to expand them
+# serve the ORFS synthesis alone.
 channel_settings := $(shell sed -n 's/^export \([A-Z_]*\) = \([^$$]*\)$$/\1="\2"/p' $(channel_config))
 channel_openroad = env $(channel_settings) CHANNEL_BUILD=$(channel_build) openroad -no_init -exit -threads $(NUM_CORES)
 
@@ -23,8 +24,7 @@ channel-abstract: $(channel_views)
 channel-early-views: $(channel_early_views)
 
 # content hashes
-# A stage reruns when the hash of its inputs changes. The hash file is replaced only when it differs,
-# so that its date moves with the content and never with a touched input alone.
+# The hash file is replaced only when it differs, so that touching an input alone reruns nothing.
 define channel_hash
 	@mkdir -p $(dir $@)
 	@sha256sum $(filter-out FORCE,$^) > $@.new
@@ -62,7 +62,7 @@ $(channel_build)/%.odb: $(channel_build)/%.hash
 	@echo openroad flow/ldm_channel/$*.tcl
 	@$(channel_openroad) flow/ldm_channel/$*.tcl > $(channel_build)/$*.log 2>&1 || { tail -20 $(channel_build)/$*.log; exit 1; }
 
-# views for the top, one corner a session
+# views for the top, one corner per session
 $(channel_build)/abstract.hash: flow/ldm_channel/abstract.tcl constraints/ldm_channel.func.sdc \
     $(channel_build)/final/6_final.odb FORCE
 	$(channel_hash)
@@ -74,7 +74,7 @@ $(channel_views) &: $(channel_build)/abstract.hash
 	    || { tail -20 $(channel_build)/abstract_$$corner.log; exit 1; }; \
 	done
 
-# Early views from the placed partition let the top be placed before the partition is routed (CI).
+# early views from the placed partition, for CI
 
 $(channel_build)/early_views.hash: flow/ldm_channel/early_views.tcl $(channel_config) constraints/ldm_channel.func.sdc \
     $(channel_build)/place.odb FORCE
@@ -91,7 +91,7 @@ $(channel_early_views) &: $(channel_build)/early_views.hash
 channel-check: $(channel_build)/place.odb
 	LEVEL=ldm_channel ODB=$< openroad -no_init -exit scripts/check_floorplan.tcl
 
-# The check must fail on a turned macro and on a settings file with the wrong period.
+# bad inputs for the floorplan check
 channel-check-cases: $(channel_build)/place.odb
 	@mkdir -p $(channel_build)/cases
 	ODB=$< CASE_ODB=$(channel_build)/cases/turned_macro.odb openroad -no_init -exit \
@@ -127,7 +127,7 @@ $(channel_build)/route.hash: flow/ldm_channel/route.tcl flow/layout_procs.tcl $(
 channel-final: $(channel_build)/final/6_final.odb
 channel-gds: $(channel_build)/final/6_final.gds
 
-# The ECO repairs the last misses on the routed database and routes the changed nets again.
+# ECO on the routed database
 .PHONY: channel-eco
 channel-eco: $(channel_build)/eco.odb
 

@@ -3,13 +3,12 @@ top_config := flow/ldm_top/config.mk
 top_rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ldm_top.json"))["files"]))')
 top_synth := $(top_build)/synth/1_2_yosys.v
 
-# The partition's abstract comes from its own flow. TOP_VIEWS points elsewhere only to try the top on a
-# stand-in abstract.
+# partition views, from the partition's own flow
 TOP_VIEWS ?= build/ldm_channel/views
 top_views := $(addprefix $(TOP_VIEWS)/ldm_channel,.lef _slow.lib _typ.lib _fast.lib)
 top_common := flow/ldm_top/setup.tcl $(top_config) constraints/ldm_top.func.sdc $(top_views)
 
-# The OpenROAD stages get the plain settings of config.mk in their environment, as the partition's do.
+# stage environment
 top_settings := $(shell sed -n 's/^export \([A-Z_]*\) = \([^$$]*\)$$/\1="\2"/p' $(top_config))
 top_openroad = env $(top_settings) TOP_BUILD=$(top_build) CHANNEL_VIEWS=$(TOP_VIEWS) \
   openroad -no_init -exit -threads $(NUM_CORES)
@@ -65,7 +64,7 @@ $(top_build)/pdn.hash: flow/ldm_top/pdn.tcl $(top_common) $(top_build)/scan.odb 
 $(top_build)/place.hash: flow/ldm_top/place.tcl flow/scan_stitch.tcl $(top_common) $(top_build)/pdn.odb FORCE
 	$(top_hash)
 
-# The clock tree balances the top's sinks against the partition's latency model.
+# clock tree against the partition's latency model
 top_latency := $(addprefix $(TOP_VIEWS)/ldm_channel_latency_,slow.txt fast.txt)
 
 $(top_build)/cts.hash: flow/ldm_top/cts.tcl flow/clock_procs.tcl $(top_common) $(top_latency) $(top_build)/place.odb FORCE
@@ -76,11 +75,10 @@ $(top_build)/%.odb: $(top_build)/%.hash
 	@$(top_openroad) flow/ldm_top/$*.tcl > $(top_build)/$*.log 2>&1 || { tail -20 $(top_build)/$*.log; exit 1; }
 
 # routing, final database and GDS
-# Detailed routing takes DETAILED_ROUTE_THREADS of config.mk, and every other step NUM_CORES.
 $(top_build)/route.hash: flow/ldm_top/route.tcl flow/layout_procs.tcl flow/ldm_top/route_procs.tcl $(top_common) $(top_build)/cts.odb FORCE
 	$(top_hash)
 
-# The ECO stage repairs the routed database on its extracted parasitics, in both modes.
+# ECO on the routed database, in both modes
 top_route_parasitics := $(addprefix $(top_build)/route_,slow.spef fast.spef)
 $(top_route_parasitics): $(top_build)/route.odb ;
 
@@ -95,8 +93,8 @@ $(top_build)/final/6_final.odb: $(top_build)/final.hash
 	@echo openroad flow/ldm_top/final.tcl
 	@$(top_openroad) flow/ldm_top/final.tcl > $(top_build)/final.log 2>&1 || { tail -20 $(top_build)/final.log; exit 1; }
 
-# The partition's GDS comes from its own flow and is read, never built, here. The hash takes its
-# content, so that a new partition layout streams the top again, and a missing one stops the rule.
+# The partition GDS is read here but never built. Its content goes into the hash, so that a new
+# partition layout streams the top again.
 top_partition_gds := build/ldm_channel/final/6_final.gds
 
 $(top_build)/gds.hash: $(top_build)/final/6_final.odb $(TOP_VIEWS)/ldm_channel.lef flow/stream.mk FORCE

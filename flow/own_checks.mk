@@ -3,7 +3,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
-# The checks read what the sign-off runs and the final stage left, and build nothing themselves.
+# inputs from sign-off and the final stage
 own_checks := build/own_checks
 own_cases := $(own_checks)/cases
 SIGNOFF_OUT ?= build/signoff
@@ -35,9 +35,7 @@ hold-area:
 	done; \
 	exit $$status
 
-# Each check must fail on a bad input: the flat top without its parasitics, the partition against a
-# latency model 0.2 ns early at the slow corner alone, a missing database, and a database whose every
-# cell is counted as a hold cell.
+# bad inputs for flat-timing and hold-area
 own-checks-cases:
 	@rm -rf $(own_cases)
 	@mkdir -p $(own_cases)/no_parasitics

@@ -16,8 +16,8 @@ RESET_X_IVERILOG = iverilog -g2012 -DFUNCTIONAL -Wimplicit -s ldm_reset_x_tb
 reset_x_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 # compile and run one level: name, top level flag, source files
-# an implicit net outside the kit fails the build, because Icarus declares one for a package constant
-# that is first seen in a port connection and then reads the constant as z
+# An implicit net outside the kit fails the build, because Icarus declares one for a package constant
+# first seen in a port connection and then reads the constant as z.
 define reset_x_build
 	mkdir -p $(RESET_X_DIR)/$(1)
 	$(RESET_X_IVERILOG) -Pldm_reset_x_tb.TOP_LEVEL=$(2) -o $(RESET_X_DIR)/$(1)/sim.vvp $(3) tb/ldm_reset_x_tb.sv $(RESET_X_MODELS) > $(RESET_X_DIR)/$(1)/compile.log 2>&1 || { grep -v 'sorry:' $(RESET_X_DIR)/$(1)/compile.log; exit 1; }
@@ -37,9 +37,9 @@ reset-x:
 	grep -q '^RESET-X PASS ldm_top$$' $(RESET_X_DIR)/ldm_top/sim.log
 	@echo "reset-x: both levels pass"
 
-# bad inputs, each a patch that drops one reset and must make the check fail on the named output:
-# case, level, top level flag, patched file, output
-# the last case puts a package constant back into a port connection, which the build must refuse
+# bad inputs, each a patch that drops one reset
+# arguments: case, level, top level flag, patched file, failing output
+# The last case puts a package constant back into a port connection, which the build must refuse.
 define reset_x_case
 	mkdir -p $(RESET_X_DIR)/cases/$(1)
 	patch -s -p1 -r - -o - $(4) < tests/cases/reset_x/$(1).patch > $(RESET_X_DIR)/cases/$(1)/$(notdir $(4))

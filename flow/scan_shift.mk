@@ -16,7 +16,7 @@ top-scan-shift: $(SCAN_TOP_NETLIST) $(SCAN_TOP_LISTING) $(SCAN_CHANNEL_NETLIST) 
 	python3 scripts/scan_shift.py --top ldm_top --netlist $(SCAN_TOP_NETLIST) --listing $(SCAN_TOP_LISTING) \
 	  --partition-netlist $(SCAN_CHANNEL_NETLIST) --partition-listing $(SCAN_CHANNEL_LISTING) --work $(SCAN_TOP_WORK)
 
-# Each case edits a copy of the partition's netlist. The shift must fail with the line that the case expects.
+# bad inputs, each an edit to a copy of the partition netlist
 scan-shift-cases: $(SCAN_CHANNEL_NETLIST) $(SCAN_CHANNEL_LISTING)
 	@mkdir -p $(SCAN_CHANNEL_WORK)/cases
 	@for case in tests/cases/scan_shift/*.case; do \

@@ -32,7 +32,7 @@ proc scan_input_of {inst} {
   error "scan: [$inst getName] has no input"
 }
 
-# Returns the port name or the output pin that drives a net, looking back through buffers.
+# driver of a net, through buffers
 proc scan_source {net} {
   while {1} {
     foreach bterm [$net getBTerms] {
@@ -68,7 +68,7 @@ proc scan_describe {source} {
   return "$kind $what"
 }
 
-# Clock nets are traced through buffers and through clock gates from GCLK to CLK.
+# clock port of a net, through buffers and clock gates
 proc scan_clock_root {net} {
   set start [$net getName]
   if {[info exists ::scan_clock_roots($start)]} {
@@ -99,7 +99,7 @@ proc scan_distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# Units are {x y flops}. The cost is the Manhattan length from the source through every unit to the sink.
+# Manhattan length from source through every unit to sink
 proc scan_cost {units source sink} {
   set cost 0
   set previous $source
@@ -110,8 +110,7 @@ proc scan_cost {units source sink} {
   return [expr {$cost + [scan_distance $previous $sink]}]
 }
 
-# Serpentine through lanes along the longer side of the units' box. Two lane counts are tried in every
-# orientation, and the shortest order from source to sink is kept.
+# serpentine order through lanes
 proc scan_serpentine {units source sink} {
   if {[llength $units] < 2} {
     return $units
@@ -130,7 +129,7 @@ proc scan_serpentine {units source sink} {
     set span $width
   }
   set low [tcl::mathfunc::min {*}[lmap unit $units { lindex $unit $across }]]
-  # lanes about 1.7 mean spacings wide give the shortest hops between evenly spread units
+  # Lanes about 1.7 mean spacings wide give the shortest hops between evenly spread units.
   set spacing [expr {sqrt(double($width) * $height / [llength $units])}]
   set lanes [expr {max(1, int(round($span / (1.7 * $spacing))))}]
 
@@ -163,7 +162,7 @@ proc scan_serpentine {units source sink} {
   return $best
 }
 
-# Cuts the units into one slab a chain, by equal flop counts, across one axis of the die.
+# slabs of equal flop count, one for each chain
 proc scan_slabs {units axis count} {
   set total 0
   foreach unit $units {
@@ -179,8 +178,7 @@ proc scan_slabs {units axis count} {
   return $slabs
 }
 
-# Orders a domain's units into its chains. The die is cut into slabs across x and across y, chains
-# take the slabs in the order of their terminals, and the cut with the shorter total wire is kept.
+# chain order for one clock domain
 proc scan_plan {units terminals} {
   set count [llength $terminals]
   set best ""
@@ -229,12 +227,10 @@ proc scan_new_net {block name} {
   return [odb::dbNet_create $block $name]
 }
 
-# Stitches every scan flop into the chains that the domains list for its clock port, for example
-# {core_clk {0 1 2 3 4 5 6 7} hclk {8 9}}. Chain k runs from port scan_in[k] to port scan_out[k] and
-# ends in a lockup latch on the last flop's clock. Where the partitions have a pin scan_in[k], the
-# chain first runs through the links that the netlist already has from port scan_in[k] through one
-# partition after the other, and the flops follow the last partition's scan_out[k]. The partitions'
-# scan inputs then keep the drivers that the RTL gives them, which the equivalence check compares.
+# chain stitching
+# Where the partitions have a pin scan_in[k], chain k first follows the links that the netlist already
+# has through the partitions, so that their scan inputs keep the drivers from the RTL that the
+# equivalence check compares.
 proc stitch_scan_chains {listing domains {partitions {}}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -290,8 +286,8 @@ proc stitch_scan_chains {listing domains {partitions {}}} {
   }
 
   # synchronizers
-  # A first stage goes straight ahead of its second stage, so that its Q feeds that flop alone and
-  # never ends a chain. The crossing checks allow nothing else on a first stage's output.
+  # A first stage goes straight ahead of its second stage, because the crossing checks allow nothing
+  # else on its output.
   set pairs 0
   foreach flop $flops {
     set name [$flop getName]
@@ -391,8 +387,6 @@ proc stitch_scan_chains {listing domains {partitions {}}} {
       }
 
       # chain output
-      # Without partitions the port is tied low until now. The tie is removed, and its net is
-      # driven by the lockup latch.
       if {$passes_of($chain)} {
         set previous_out ""
         foreach partition $partitions {
@@ -443,12 +437,9 @@ proc stitch_scan_chains {listing domains {partitions {}}} {
       }
 
       # lockup latch
-      # The latch takes the last flop's Q through an AND with scan_en, so that the chain's output holds
-      # still in functional mode. The latch launches on the falling edge, and an open output would need
-      # half a cycle at the port and toggle the links between the partitions for nothing.
-      # A chain that passes the partitions ends in a segment spread along the strip, and the half cycle
-      # from the latch to the port leaves no room for a wire across it. Its latch sits at the port
-      # instead, where the long wire falls before the latch, on a path of a whole cycle.
+      # The latch takes the last flop's Q through an AND with scan_en, so that the chain output is
+      # constant in functional mode. A chain through the partitions has its latch at the port, because
+      # the half cycle from latch to port leaves no room for a wire along the strip.
       set last [lindex $members end]
       set point [expr {$passes_of($chain) ? [lindex $terminal 1] : [scan_centre $last]}]
       set latch [scan_new_inst $block $::scan_lockup_cell scan_lockup_$chain $point]

@@ -1,11 +1,11 @@
-# GDS from a level's final DEF
-# stream_gds: $(1) design name, $(2) final folder, $(3) extra LEF files, $(4) extra GDS files.
-# The technology file is made in the final folder, because KLayout finds its LEF files relative to
-# the DEF, and a DEF streamed from elsewhere loses its vias with a warning only.
 platform_dir = $(FLOW_HOME)/platforms/ihp-sg13g2
 kit_cells = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 kit_srams = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+# GDS from a level's final DEF
+# arguments: design name, final folder, extra LEF files, extra GDS files
+# The technology file is written to the final folder, because KLayout finds its LEF files relative to
+# the DEF, and a DEF streamed from elsewhere loses its vias with only a warning.
 define stream_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform_dir)/sg13g2.lyt \
 	  --output $(2)/klayout.lyt --reference-dir $(2) \

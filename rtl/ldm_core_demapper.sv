@@ -114,7 +114,7 @@ module ldm_core_demapper
     end
   end
 
-  // held while the llrs of the cell are weighted one by one
+  // difference registers
   always_ff @(posedge core_clk) begin
     if (minimum_valid) begin
       difference_magnitude <= magnitude;

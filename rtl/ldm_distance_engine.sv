@@ -114,8 +114,8 @@ module ldm_distance_engine
 
   // start decisions
   // core cells start at lane 0 only, and an enhanced cell may follow them in
-  // the same cycle. The core demapper weights one llr a cycle, so a new core
-  // cell waits until the llrs of the last one have had their cycles.
+  // the same cycle. a new core cell waits until the llrs of the last one have
+  // had their cycles, because the core demapper weights one llr a cycle
   logic       core_can;
   logic       enh_can;
   logic       core_start;

@@ -114,7 +114,7 @@ module ldm_reorder
   // group order tables
   // each table is a ring of nine words of five places. the bridge shifts it in word by word, and the
   // ring turns one word after every fifth place read, so the front word always holds the next places
-  // and the 45 reads of a codeword leave the ring where it started.
+  // and the 45 reads of a codeword leave the ring where it started
   logic [ORDER_BITS-1:0] table_front [4][2];
   logic                  bank_core_mod [4][2];
   logic                  table_turn;

@@ -9,8 +9,7 @@ proc fail {message} {
   puts "FAIL $message"
 }
 
-# The last assignment of a name over the settings files wins; $(NAME) is taken from them too, and
-# anything else that only make could expand is refused.
+# settings from the make files
 proc setting {name} {
   set value ""
   foreach file $::settings_file {
@@ -40,7 +39,7 @@ set dbu [expr {double([$block getDefUnits])}]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
-# clock period: synthesis setting, design description and constraints
+# clock period in the design, settings and constraints
 set channel [open designs/$level.json]
 set design [read $channel]
 close $channel
@@ -60,9 +59,7 @@ if {$sdc_period eq "" || abs($sdc_period - $design_period) > 0.0005 || abs($synt
   fail "clock period of $clock_port differs between designs/$level.json, the settings and $sdc_file"
 }
 
-# utilization
-# The placement region is the core, or at the top the south strip under the partitions (the macros
-# that STRIP_BELOW names). Cells and macros count where their origin lies inside it.
+# utilization of the placement region
 set region_top [$core yMax]
 set strip_below ""
 catch {set strip_below [setting STRIP_BELOW]}
@@ -97,9 +94,8 @@ set target [setting UTILIZATION_PCT]
 set margin [setting UTILIZATION_MARGIN_PCT]
 puts [format "utilization: %.1f%% (%.0f um2 of cells over %.0f um2), target %s%%" $utilization $cell_area $free_area $target]
 
-# The target is the finished level's, so a placed design must stay below it: the clock tree and hold
-# repair still add cells. Far below it, the outline is larger than the logic needs. A finished level may
-# end up to half a point above, because its outline moves in whole rows under a die-area goal.
+# The target is for the finished level, so a placed design must stay below it. Half a point above is
+# allowed, because the outline moves in whole rows.
 set ceiling [expr {$target + 0.5}]
 if {$utilization > $ceiling || $utilization < $target - $margin} {
   fail [format "utilization %.1f%% lies outside %s%% to %s%%" $utilization [expr {$target - $margin}] $ceiling]

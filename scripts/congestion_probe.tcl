@@ -1,5 +1,3 @@
-# first global route of a placed top, without the router's own overflow iterations, as the routing
-# stage judges a placement; writes the congestion report and the outlines for congestion_image.py
 source flow/ldm_top/setup.tcl
 read_corners
 read_db $::env(ODB)
@@ -10,13 +8,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# clock nets as the routing stage sees them, on a database with a clock tree
+# clock nets as in the routing stage
 set rule_nets [lmap net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] eq "NULL"} continue
   set net
 }]
 routing_view
 
+# first global route without overflow iterations
 utl::teeStringBegin
 global_route -congestion_iterations 0 -allow_congestion -verbose -congestion_report_file $out.rpt
 set log [utl::teeStringEnd]
@@ -24,6 +23,7 @@ if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+ / +\d+ / +(\d+)} $log -> overf
   error "no congestion summary from the global route"
 }
 
+# outlines for congestion_image.py
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set file [open $out.boxes w]

@@ -115,8 +115,6 @@ dict for {mode mode_corners} $scenes {
 }
 
 # constraints
-# The command scene selects the mode that read_sdc fills. SCAN_EN is set for the functional mode
-# alone, as the sign-off configuration's mode variables do, and the clocks are taken as built.
 set ::clock_tree_built 1
 sta::set_cmd_scene [sta::find_scene func_slow]
 set ::env(SCAN_EN) 0
@@ -124,8 +122,8 @@ read_sdc -mode func $func_sdc
 set_propagated_clock [all_clocks]
 unset ::env(SCAN_EN)
 
-# The port budget helper refuses a second input delay on a port with a reference pin, since OpenSTA
-# can't replace one, but the shift mode's delays go into constraints of their own.
+# The port budget helper refuses a second input delay on a port with a reference pin, so its record
+# is cleared for the shift mode, whose delays are separate constraints.
 if {[namespace exists ::clock_arrival]} {
   set ::clock_arrival::referenced {}
 }
@@ -135,7 +133,6 @@ set_propagated_clock [all_clocks]
 sta::set_cmd_scene [sta::find_scene func_slow]
 
 # owners
-# A pin belongs to the partition instance that its path starts with, or else to the top.
 proc owner_of {name} {
   set slash [string first / $name]
   if {$slash > 0} {
@@ -193,8 +190,6 @@ foreach instance $instances {
 }
 
 # parasitic annotation
-# A driver without a load (an open Q_N, an unstitched scan input) is left out. A net that reaches a
-# port or the other level is a port net, any other is internal.
 proc annotation {corner} {
   sta::redirect_string_begin
   report_parasitic_annotation -name $corner -report_unannotated
@@ -306,9 +301,8 @@ foreach {scene side} {func_slow max func_slow min func_fast min shift_slow max s
 }
 
 # clock tree
-# The tree is walked from the core_clk port through buffers, inverters and clock gates to the clock
-# pins of edge-triggered registers and SRAMs. Each driver pin is a node, whose own early and late
-# arrival give the pessimism removed for any two sinks that part there.
+# Each driver pin is a node, and its early and late arrival give the pessimism removed for any two
+# sinks that part there.
 set clock_port [sta::find_pin core_clk]
 set sink_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -401,8 +395,6 @@ if {![llength $sinks]} {
 }
 
 # sink groups
-# Every sink is in the group of all sinks and in its owner's group, and an SRAM clock pin is also
-# in the group of that macro at its owner.
 proc group_label {owner macro} {
   if {$macro ne ""} {
     regexp {_1P_([0-9]+x[0-9]+)_} $macro -> size
@@ -445,8 +437,7 @@ foreach sink $sinks {
   set sink_derated([get_full_name $sink]) [arrivals $sink 1]
 }
 
-# For each node and group, skew_below returns the latest late and the earliest early arrival below
-# the node, and records the worst pair of sinks that part there, less the pessimism removed at it.
+# worst sink pairs below a node
 proc skew_below {node scene} {
   set extremes {}
   foreach child $::node_children($node) {
@@ -494,7 +485,6 @@ foreach scene $func_scenes {
 }
 
 # nominal arrivals
-# Without derates the early and late arrivals differ only by slew, and a sink is taken at their mean.
 unset_timing_derate
 sta::worst_slack_cmd max
 for {set node 1} {$node <= $node_count} {incr node} {
@@ -583,8 +573,8 @@ foreach row $rows {
 puts "latch clock pins left out: $latch_pins"
 
 # partition latency model against flat insertion
-# The pin arrival is taken at the driver of the net that enters the instance, so the top wire from
-# that driver to the pin counts into the flat figure. The wire to the first load inside bounds it.
+# The pin arrival is taken at the driver of the net into the instance, so the top wire counts into
+# the flat figure. The wire to the first load inside bounds it.
 set model_lines [list [format "%-12s %-6s %-4s %8s %8s %8s %8s" instance corner "" min mean max wire]]
 set compared [expr {[llength $instances] ? $instances : [list $design]}]
 foreach instance $compared {

@@ -1,8 +1,7 @@
 set level $::env(LEVEL)
 set odb_file [expr {[info exists ::env(ODB)] ? $::env(ODB) : "build/$level/final/6_final.odb"}]
 
-# Hold repair names its cells hold<n>, and the flow's delay cells at the SRAM data pins are
-# sram_hold<n>.
+# hold repair cells and the delay cells at the SRAM data pins
 set hold_names {hold[0-9]* sram_hold[0-9]*}
 if {[info exists ::env(HOLD_NAMES)]} {
   set hold_names $::env(HOLD_NAMES)
@@ -19,7 +18,6 @@ set dbu [expr {double([$block getDefUnits])}]
 puts "hold cells of $level in $odb_file, named [join $hold_names {, }]"
 
 # standard-cell area
-# Macros and blocks are left out, and so are fill, decap and tap cells, as for utilization.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0

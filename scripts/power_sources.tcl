@@ -1,5 +1,3 @@
-# The top is fed as the chip's bumps would feed it: at a point on the nearest TopMetal2 strap of each
-# supply, under every node of a 500 um grid over the die. Writes the [power] table that sign-off reads.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -20,6 +18,9 @@ proc straps {net_name} {
   return $boxes
 }
 
+# feed points
+# Each supply is fed on its nearest TopMetal2 strap under every node of a 500 um grid, as bumps would
+# feed the chip.
 set lines [list "\[power\]" "mode = \"func\""]
 foreach net {VDD VSS} {
   set boxes [straps $net]

@@ -51,9 +51,8 @@ proc synthesize {top files} {
   opt
   setundef -zero
 
-  # This is the flow's area script for abc with the clock period added as the required time. Without
-  # it abc holds each module to that module's own critical path and maps about a tenth more cells than
-  # it does on the flat design.
+  # The flow's abc area script runs with the clock period as the required time, because otherwise abc
+  # holds each module to its own critical path and maps about 10% more cells.
   abc -script "+strash;dch;map,-B,0.9,{D};topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c" \
     -liberty $::cell_lib {*}$::dont_use -constr $::scratch/abc.constr -D $::clock_period_ps
   opt_clean -purge
@@ -99,8 +98,8 @@ synthesize ldm_channel [design_files ldm_channel]
 set rows [unit_rows ldm_channel]
 
 # top, with the partition as a black box
-# Only the package and the clock gate wrapper are read from the partition's files, because slang rejects
-# the partition's macros and submodules even inside a black box.
+# Only the package and the clock gate wrapper are read from the partition's files, because slang
+# rejects the partition's macros and submodules even inside a black box.
 design -stash partition
 design -copy-from partition ldm_channel
 blackbox ldm_channel

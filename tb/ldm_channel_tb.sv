@@ -216,8 +216,8 @@ module ldm_channel_tb;
   endfunction
 
   // scan chain ends in functional mode
-  // The constraints cut the paths to scan_out in functional mode, because each chain's end is gated by
-  // scan_en. This holds them to it, on the final netlist too.
+  // scan_out must stay zero while scan_en is low, on the final netlist too, because the functional
+  // constraints cut those paths and rely on scan_en gating every chain end
   always @(posedge core_clk) begin
     if (core_rst_n && !scan_en && scan_out !== 8'd0)
       fail($sformatf("scan_out %b while scan_en is low", scan_out));
@@ -628,7 +628,7 @@ module ldm_channel_tb;
                      cell_ready, core_llr_valid, enh_llr_valid, tuple_credit, cfg_ready, mark_error));
   endtask
 
-  // the bench's own side of each interface
+  // bench side of each interface
   function automatic bit cell_allowed();
     int b;
 
@@ -828,8 +828,8 @@ module ldm_channel_tb;
       fail("the cell buffer never filled");
 
     if (test == "workload") begin
-      // the steady state runs from the last core beat of the first block to that of the last block, while the
-      // enhanced cells of the earlier blocks share the engine, and the figure is its cycles over the later blocks' cells
+      // the figure is the cycles from the last core beat of the first block to that of the last block, over
+      // the cells of the later blocks. the enhanced cells of the earlier blocks share the engine in that window
       first = phase_block_start[phase];
       last = phase_block_end[phase] - 1;
       cells_between = 0;

@@ -197,7 +197,7 @@ module ldm_reset_x_tb;
     end
   end
 
-  // the ahb outputs are sampled in their own clock domain
+  // ahb outputs on hclk
   always @(negedge hclk) begin
     fabric_cycle++;
     if (checking && TOP_LEVEL) begin

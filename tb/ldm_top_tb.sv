@@ -277,8 +277,8 @@ module ldm_top_tb;
   endtask
 
   // scan chain ends in functional mode
-  // The constraints cut the paths to scan_out in functional mode, because each chain's end is gated by
-  // scan_en. This holds them to it, on the final netlist too.
+  // scan_out must stay zero while scan_en is low, on the final netlist too, because the functional
+  // constraints cut those paths and rely on scan_en gating every chain end
   always @(posedge core_clk) begin
     if (core_rst_n && scan_out !== 10'd0)
       fail($sformatf("scan_out %b while scan_en is low", scan_out));
@@ -294,7 +294,7 @@ module ldm_top_tb;
     end
   end
 
-  // bookkeeping shared by the drivers, the checkers and the tests
+  // shared bookkeeping
 
   cell_item_t cell_queue [CHANNELS][$];
   cell_item_t source_item [CHANNELS];
@@ -772,8 +772,9 @@ module ldm_top_tb;
     end
   end
 
-  // a channel's cell_ready stays low from a core reset until an apply of that channel. a request that
-  // is still open at the reset is served after it, and a request counts as closed once STATUS shows it done
+  // cell_ready low until an apply
+  // a request that is still open at a core reset is served after it, and a request counts as closed once
+  // STATUS shows it done
 
   bit apply_open [CHANNELS];
   bit apply_seen [CHANNELS];
@@ -824,7 +825,7 @@ module ldm_top_tb;
           fail($sformatf("cell_ready high on channel %0d, which has not been applied since the core reset", c));
   end
 
-  // ahb bus, where hready follows this slave in its data phase and another slave otherwise
+  // ahb bus with another slave
 
   logic our_data_phase;
   logic other_data_phase;
@@ -1274,9 +1275,10 @@ module ldm_top_tb;
     hresetn = 1'b1;
   endtask
 
-  // only test_mode passes a pulse that falls between two rising edges straight to the core logic. it stays
-  // set until the synchronizer, which the pulse also cleared, has filled again. the task returns at the
-  // falling edge after the first rising edge out of reset, away from a rising hclk edge
+  // test_mode is raised for the pulse, because only test_mode passes a pulse that falls between two rising
+  // edges straight to the core logic. it stays high until the synchronizer, which the pulse also cleared, has
+  // filled again. the task returns at the falling edge after the first rising edge out of reset, away from a
+  // rising hclk edge
   task automatic core_reset_pulse();
     test_mode = 1'b1;
     @(negedge core_clk);
@@ -1307,10 +1309,10 @@ module ldm_top_tb;
   // tests
 
   // cell_cycles is the sustained engine time per cell of a channel with both layers
-  // running: the cycles from the enhanced completion of its first block to that of
-  // its third, over the cells of the two blocks in between. the later blocks keep
-  // cells waiting at the input over the whole window, so the core layer competes for
-  // the engine throughout. the run stops once every window has closed.
+  // running. it counts the cycles from the enhanced completion of the first block to
+  // that of the third, over the cells of the two blocks in between. the later blocks
+  // keep cells waiting at the input over the whole window, so the core layer competes
+  // for the engine throughout
   task automatic test_workload();
     real worst;
     real figure;
@@ -1351,7 +1353,7 @@ module ldm_top_tb;
     wait_drained();
   endtask
 
-  // channel 1 changes its bank block by block while the other channels keep running
+  // bank changes on channel 1
   task automatic test_apply();
     cycle_limit = 400000;
     apply_all_channels(0);
@@ -1374,7 +1376,7 @@ module ldm_top_tb;
     third = plan_block(1, 2);
     fourth = plan_block(1, 3);
 
-    // a second apply issued while the first loaded bank waits for the next block
+    // second apply behind a loaded bank
     pause_at[1] = block_cells(first) / 2;
     send_item(1, first);
     wait_paused(1);
@@ -1390,7 +1392,7 @@ module ldm_top_tb;
     applied_config[1] = block_config(third);
     send_item(1, third);
 
-    // an apply that must wait while the last cells of the second block are stalled
+    // apply behind a stalled block
     hold_channel = 1;
     hold_block = second;
     hold_position = enh_count(second) - 16;
@@ -1421,7 +1423,7 @@ module ldm_top_tb;
     for (int c = 0; c < CHANNELS; c++)
       send_item(c, plan_block(c, 1));
 
-    // channel 2 holds a request that waits behind a loaded bank
+    // waiting request on channel 2
     waiting = plan_block(2, 2);
     wait_index(2, 1500);
     apply_config(2, block_config(waiting));
@@ -1436,7 +1438,7 @@ module ldm_top_tb;
     reg_check(CORE_STATE, 32'd1);
     repeat (20) @(posedge core_clk);
 
-    // a cell, a stray codeword and ahb accesses in the first cycle after the reset
+    // first-cycle accesses after the reset
     ahb_lock.get(1);
     ahb_list.delete();
     add_write(register(0, CTRL), 32'd1);
@@ -1464,7 +1466,7 @@ module ldm_top_tb;
       if (c != 2)
         send_item(c, plan_block(c, 2));
 
-    // core reset while channel 3 copies a new configuration
+    // core reset during a copy
     stage_config(3, block_config(plan_block(3, 3)));
     wait_index(0, 1200);
     apply_start(3);
@@ -1493,8 +1495,7 @@ module ldm_top_tb;
       send_item(c, plan_block(c, 3));
     end
 
-    // a core reset pulse between two edges in test_mode while channel 0 demaps 64-nuc enhanced cells,
-    // with a cell and a codeword at the first edge after it
+    // test_mode reset pulse during 64-nuc cells
     pulsed = plan_block(0, 3);
     while (!(enh_queue[0].size() != 0 && enh_queue[0][0] == pulsed && enh_position[0] >= PULSE_BEAT))
       @(posedge core_clk);
@@ -1524,7 +1525,7 @@ module ldm_top_tb;
     for (int c = 0; c < CHANNELS; c++)
       send_item(c, plan_block(c, 1));
 
-    // a long hresetn in mid-traffic while channels 0 and 2 copy, with a write in the first cycle after
+    // long hresetn with a first-cycle write
     stage_config(0, block_config(plan_block(0, 2)));
     stage_config(2, block_config(plan_block(2, 2)));
     wait_index(0, 1000);
@@ -1546,7 +1547,7 @@ module ldm_top_tb;
     for (int c = 0; c < CHANNELS; c++)
       reg_check(register(c, STATUS), 32'd2, 32'h3);
 
-    // channels 0 and 2 are reprogrammed in full, and their next blocks run on the new banks
+    // full reprogramming of channels 0 and 2
     reprogram(0, block_config(plan_block(0, 3)));
     send_item(0, plan_block(0, 3));
     wait_sent(2);
@@ -1554,7 +1555,7 @@ module ldm_top_tb;
     send_item(2, plan_block(2, 3));
     send_item(3, plan_block(3, 2));
 
-    // a one-cycle hresetn pulse during channel 1's copy, and an apply in the first cycle after
+    // one-cycle hresetn with a first-cycle apply
     abandoned = block_config(plan_block(1, 2));
     wait_sent(1);
     stage_config(1, abandoned);
@@ -1570,7 +1571,7 @@ module ldm_top_tb;
     applied_config[1] = block_config(plan_block(1, 3));
     send_item(1, plan_block(1, 3));
 
-    // a second full reprogramming of channel 2, with other settings
+    // second reprogramming of channel 2
     wait_started(2);
     reprogram(2, block_config(plan_block(2, 4)));
     send_item(2, plan_block(2, 4));
@@ -1579,7 +1580,7 @@ module ldm_top_tb;
     check_nonzero(2, 2);
   endtask
 
-  // the last blocks of a channel, each with non-zero LLRs in both layers
+  // non-zero LLRs in the last blocks
   task automatic check_nonzero(int c, int blocks);
     for (int n = blocks; n >= 1; n--) begin
       int core;
@@ -1592,7 +1593,7 @@ module ldm_top_tb;
     end
   endtask
 
-  // first transfers after hresetn, with hready driven by another slave
+  // first transfers after hresetn
   task automatic test_first_access();
     cycle_limit = 150000;
     apply_all_channels(0);
@@ -1800,7 +1801,7 @@ module ldm_top_tb;
     add_sized(1'b0, ID, 3'd3);
     ahb_execute(1'b0);
 
-    // idle transfers with hsel high do nothing
+    // idle transfers with hsel high
     @(posedge hclk);
     hsel <= 1'b1;
     haddr <= register(0, CTRL);
@@ -1814,7 +1815,7 @@ module ldm_top_tb;
     ahb_execute(1'b0);
     ahb_lock.put(1);
 
-    // a stray codeword before channel 3 has any block
+    // stray codeword before any block
     queue_stray(3);
     wait_strays(1);
     apply_all_channels(0);
@@ -1868,7 +1869,7 @@ module ldm_top_tb;
         reg_check(register(2, STATUS), 32'd6, 32'h7);
       end
       begin
-        // a stray codeword after channel 3's only waiting block has returned
+        // stray codeword with no block waiting
         send_item(3, plan_block(3, 0));
         while (enh_done[3] < 1)
           @(posedge core_clk);
@@ -1883,8 +1884,8 @@ module ldm_top_tb;
   // main
 
   initial begin
-    // The resets fall just after time zero, so that registers on a gated clock see the edge of their
-    // asynchronous reset.
+    // the resets fall just after time zero, so that registers on a gated clock see the edge of their
+    // asynchronous reset
     core_rst_n = 1'b1;
     hresetn = 1'b1;
     #1;

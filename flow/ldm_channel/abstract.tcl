@@ -10,7 +10,7 @@ read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_${corner}
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$::env(SRAM_MACRO)_${corner}_${sram_condition}.lib
 
 # The views are timed without the SDC's driving cells, because write_timing_model would count the
-# clock port's driver into every arc, and the top times its own drivers into the model's pins.
+# clock port's driver into every arc.
 file mkdir $build/views
 set sdc [open constraints/ldm_channel.func.sdc]
 set view_sdc [open $build/views/view_$corner.sdc w]
@@ -19,7 +19,7 @@ close $sdc
 close $view_sdc
 set ::clock_tree_built 1
 read_sdc $build/views/view_$corner.sdc
-# The slow and fast views read their corner's extraction, as sign-off's timing of the partition does.
+# extracted parasitics of the corner
 if {$corner eq "typ"} {
   read_spef $build/final/6_final.spef
 } else {
@@ -33,7 +33,6 @@ unset_timing_derate
 write_timing_model -library_name ldm_channel_$corner $build/views/ldm_channel_$corner.lib
 
 # clock latency model
-# Insertion from the core_clk pin to every flop and SRAM clock pin, rising edge.
 set early {}
 set late {}
 foreach pin [all_registers -edge_triggered -clock_pins] {

@@ -27,8 +27,8 @@ export DONT_USE_CELLS += sg13g2_dfrbpq_1 sg13g2_dfrbpq_2
 # floorplan
 export REMOVE_ABC_BUFFERS = 1
 export UTILIZATION_PCT = 52
-# Run P10 finished with 8.3% more cell area than its synthesized cells with scan flops, and the outline
-# is held to 52% of the finished area.
+# Run P10 finished with 8.3% more cell area than its synthesized cells with scan flops. The outline is
+# held to 52% of the finished area.
 export TREE_AND_REPAIR_PCT = 7.5
 export MACRO_CHANNEL = 100
 export CORE_MARGIN = 10.08 3.78
@@ -48,7 +48,6 @@ export SCAN_FLOP_CELLS = sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
 export PLACE_DENSITY = 0.60
 
 # extraction for routed timing, as sign-off extracts
-# Cut resistances in ohms are the kit's; the capacitance scale of each corner is sign-off's.
 export EXTRACTION_CUT_OHMS = Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
 export EXTRACTION_CAP_SCALE = slow 1.12 fast 0.88
 
@@ -59,5 +58,4 @@ export ECO_SETUP_MARGIN = 0.2
 export ECO_HOLD_MARGIN = 0.05
 
 # clock tree
-# Leaf groups are padded to within this much of the latest one.
 export LEAF_BALANCE_TOLERANCE_NS = 0.06

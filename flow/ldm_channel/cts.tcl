@@ -5,8 +5,7 @@ read_sdc constraints/ldm_channel.func.sdc
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-# Clock wires are estimated as Metal4, which came within 0.05 ns of the extracted arrival in run P5,
-# where Metal5 read 0.17 ns short.
+# Clock wires are estimated as Metal4, which matched the extracted arrival within 0.05 ns (run P5).
 set_wire_rc -clock -layer Metal4
 
 # macro geometry
@@ -34,8 +33,8 @@ set trunk_x [expr {($channel_lx + $channel_ux) / 2}]
 set band_centre_y [expr {($band_ly + $band_uy) / 2}]
 
 # macro clock pins off the tree
-# The SRAM clock pins are taken off core_clk here and hung on the register tree after it is built,
-# because the tree builder would otherwise give them a macro tree of their own that clocks them early.
+# The SRAM clock pins stay off core_clk until the register tree is built, because the tree builder
+# would give them an early tree of their own.
 set clock_port_net [$block findNet core_clk]
 set sram_clock_pins {}
 foreach macro $macros {
@@ -45,10 +44,8 @@ foreach macro $macros {
 }
 
 # south channel trunk
-# Three sg13g2_buf_16 run from the clock pin up the middle of the south channel to the band centre,
-# about 500 um apart, and the last one drives every register and clock gate. Five stages put the
-# partition's insertion at 2.04 ns, against 1.5 ns planned. Buffers and nets get
-# different names, because a SPEF reader takes a net's node for the pin of a like-named instance.
+# Buffers and nets get different names, because a SPEF reader takes a net's node for the pin of an
+# instance with the same name.
 set trunk_net $clock_port_net
 set trunk_buffers {}
 set stages 3
@@ -69,11 +66,10 @@ foreach buffer $trunk_buffers {
 }
 
 # register tree
-# The tree is built of buffers other than the trunk's sg13g2_buf_16, because the tree builder skips a
-# net whose driver is one of its own buffers. The tap net and every gated clock are listed, since a
-# net behind a clock gate gets no tree unless it is named, and without the list the trunk would be
-# buffered again. The names go in as plain words, because the tree builder does not read the braces
-# of a Tcl list. Dummy loads are off, because the tree builder finds no layout for sg13g2_inv_4.
+# The tree uses other buffers than the trunk, because the tree builder skips a net driven by one of
+# its own buffers. Every gated net is named, or it gets no tree, and the names go in as plain words
+# because the tree builder does not read a Tcl list. Dummy loads are off, because the tree builder
+# finds no layout for sg13g2_inv_4.
 set tree_nets [list [$trunk_net getName]]
 foreach cell [get_cells -filter "ref_name =~ sg13g2_*lgcp*"] {
   lappend tree_nets [[[[sta::sta_to_db_inst $cell] findITerm GCLK] getNet] getName]
@@ -82,9 +78,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_8 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 300 -dont_use_dummy_load
 
-# nets of the register tree
-# A net below the tap that leads only to clock gates belongs to the macro tree that the tree builder
-# makes for them, and is left out.
+# nets of the register tree, gate trees excluded
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set parent [dict create [$trunk_net getName] ""]
@@ -125,9 +119,8 @@ set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 puts [format "register tree: %d nets, mean late arrival %.3f ns" [dict size $register_nets] $register_mean]
 
 # clock gates
-# The tree builder clocks the gates from a short macro tree of its own, which can put the gated
-# registers ahead of the rest. Buffers go in ahead of that tree, one at a time, until the mean arrival
-# at the gated registers, below the trees of their gates, comes within 0.1 ns of the others'.
+# The tree builder clocks the gates from a short tree of their own, which puts the gated registers
+# early. Buffers go in ahead of it until the gated registers are within 0.1 ns of the rest.
 proc gated_mean {} {
   set arrivals {}
   set pending {}
@@ -163,8 +156,6 @@ for {set i 0} {$i < 16 && $register_mean - [gated_mean] > 0.1} {incr i} {
 puts [format "clock gate branch: %d buffers, gated registers at %.3f ns" $i [gated_mean]]
 
 # macro clock pins on the register tree
-# Each SRAM clock pin goes onto the register tree net, within 250 um and with a free load, whose
-# driver's late arrival comes closest to the registers' mean.
 foreach pin $sram_clock_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
@@ -190,9 +181,9 @@ global_connect
 detailed_placement
 
 # leaf balance
-# The tree builder left the register leaves 0.40 ns apart at this stage (run P10, 0.355 ns once routed),
-# most of the spread that the whole block is allowed. Early branches are padded towards the latest
-# leaf group, and the top takes the added delay out of its shared root segment.
+# Early branches are padded towards the latest leaf group, because the tree builder left the leaves
+# 0.40 ns apart (run P10), most of the skew the block is allowed. The top takes the added delay out of
+# its shared root segment.
 source flow/clock_procs.tcl
 estimate_parasitics -placement
 set tree [tree_paths $trunk_net]
@@ -221,8 +212,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # delay cells at the macro data pins
-# The pins keep 0.1 ns in hand, because a margin of 0.03 ns at this stage ended at -0.04 ns on A_DIN
-# once routed and extracted. The cell buffer writes full words, so only A_DIN needs them.
+# The pins keep a 0.1 ns margin, because 0.03 ns here ended at -0.04 ns on A_DIN once routed. The
+# cell buffer writes full words, so only A_DIN needs them.
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
@@ -256,7 +247,6 @@ foreach corner {slow fast} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/cts_electrical.rpt
 
 # insertion by sink group
-# Each figure is the midpoint of the early and late arrival of the rising edge at the clock pin.
 proc clock_arrivals {pins} {
   set found {}
   foreach pin $pins {

@@ -11,10 +11,9 @@ read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$::env(SRAM_MA
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 read_sdc constraints/ldm_channel.func.sdc
 
-# These views let the top be placed before the partition is routed, so their figures are estimates.
-# The placed partition has no clock tree yet, and its unbuffered clock net would put about 8 ns
-# into every arc of the model. A tree is built in this session alone, so that the views carry an
-# insertion near what the routed partition will have. The database is not written back.
+# temporary clock tree
+# The placed partition has no clock tree, and its bare clock net would put about 8 ns into every arc.
+# A tree is built in this session only and is not written back, so the views are estimates.
 set_wire_rc -clock -layer Metal5
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100

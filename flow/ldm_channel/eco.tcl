@@ -20,14 +20,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/r
 set before [snapshot_nets $block]
 
 # repair
-# The last electrical and timing misses are repaired on parasitics extracted as sign-off extracts them.
-# Fill comes out first, so that new cells find room, and goes back after routing.
 remove_fillers
 repair_design -slew_margin 10 -cap_margin 10
 
-# Setup is repaired with scan_en held at 0, as sign-off times the functional mode. With scan_en free,
-# the paths into the lockup latches borrow time, read as zero slack, and stopped the repair before it
-# reached the register paths that missed (run P7).
+# Setup is repaired with scan_en held at 0, as sign-off times it. With scan_en free, the paths into
+# the lockup latches borrow time at zero slack and stop the repair early (run P7).
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
@@ -39,9 +36,8 @@ check_placement
 set changed [destroy_changed_wires $block $before]
 puts "eco: [llength $changed] nets to route again"
 
-# Global routing is run again in full, with the routing stage's adjustments. The incremental route
-# left congested guides over the existing wires, and the detailed router refused them (DRT-0352). The
-# detailed router keeps the wires of every net that still has them.
+# Global routing is run again in full, because an incremental route left congested guides that the
+# detailed router refused (DRT-0352). Nets that kept their wires are not routed again.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.3

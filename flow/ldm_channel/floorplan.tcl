@@ -4,7 +4,6 @@ source flow/ldm_channel/setup.tcl
 read_sdc constraints/ldm_channel.func.sdc
 
 # tie cells, then synthesis buffers
-# Ties are split first, since a single tie can drive several of the buffers that go next.
 set cell_library [get_name [get_property [lindex [get_lib_cells */sg13g2_tielo] 0] library]]
 repair_tie_fanout -separation 5 $cell_library/sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 $cell_library/sg13g2_tiehi/L_HI
@@ -12,10 +11,7 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
   remove_buffers
 }
 
-# outline
-# The width holds two macros and the channel between them. The height of the logic band follows from
-# the synthesized cell area, with every flop at the size of its scan twin and the tree and repair added,
-# so that the finished partition lands at its target utilization.
+# outline from the synthesized area
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
@@ -60,9 +56,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 $block setMinRoutingLayer [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
 $block setMaxRoutingLayer [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
 
-# cell buffer macros
-# The macros' pins all lie on their bottom edge, so the northern pair stays R0 and the southern
-# pair is mirrored (MX): every pin edge then faces the logic band across the middle.
+# cell buffer macros, pins facing the band
 set macros [lsort [lmap cell [get_cells -filter "ref_name == $::env(SRAM_MACRO)"] { [sta::sta_to_db_inst $cell] getName }]]
 if {[llength $macros] != 4} {
   error "expected four $::env(SRAM_MACRO) macros, found [llength $macros]"
@@ -83,9 +77,7 @@ foreach name $macros corner $corners {
 lassign $::env(MACRO_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
-# pins
-# The channels between the macros of a row carry the ports: the cell port leaves through the
-# northern channel, every other port through the southern one, with the clock at its centre.
+# pins in the channels between macros
 set channel_lx [format %.2f [expr {$core_lx + $macro_width + $halo_x}]]
 set channel_ux [format %.2f [expr {$east_x - $halo_x}]]
 set north_ports {}

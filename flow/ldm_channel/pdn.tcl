@@ -12,18 +12,15 @@ global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # core grid
-# The TopMetal1 straps are the partition's supply pins, and the top reaches them from TopMetal2.
-# They stand at half the kit's usual pitch of 75.6 um, because the band has no Metal5 straps and
-# the Metal1 rails alone carry the current to them. At 75.6 um a vectorless estimate left over 200
-# cells beyond the partition's share of the drop (1.5%), against about 20 at this pitch.
+# The TopMetal1 straps are the partition's supply pins. They stand at half the kit's usual pitch of
+# 75.6 um, because the band has no Metal5 straps and only the Metal1 rails feed them. At 75.6 um over
+# 200 cells exceeded the partition's 1.5% share of the drop.
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # cell buffer macros
-# Their VDD!, VDDARRAY! and VSS! pins run upright on Metal4, so Metal5 straps cross them and
-# carry the supply up to TopMetal1.
 define_pdn_grid -name sram -macro -cells $::env(SRAM_MACRO) -grid_over_boundary -halo {2 2 2 2}
 add_pdn_stripe -grid sram -layer Metal5 -width 2.2 -pitch 25.2 -offset 6.3
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -2,8 +2,7 @@ set build $::env(CHANNEL_BUILD)
 read_db $build/pdn.odb
 source flow/ldm_channel/setup.tcl
 
-# constraints
-# CI stops here on a constraint that matches nothing or an endpoint left unconstrained.
+# constraints, checked for CI
 utl::teeStringBegin
 read_sdc constraints/ldm_channel.func.sdc
 check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks
@@ -17,9 +16,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set macros [lmap cell [get_cells -filter "ref_name == $::env(SRAM_MACRO)"] { sta::sta_to_db_inst $cell }]
 
 # macro channels
-# The channels between the macros of a row carry the port wires and the clock trunk. Soft blockages keep
-# the global placer out of them, because logic there crowded the channel mouths and overflowed global
-# routing. Port, repair and clock buffers may still be placed in them.
+# Soft blockages keep the global placer out of the channels, because logic there crowded their ends
+# and overflowed global routing. Port, repair and clock buffers may still go there.
 set die [$block getDieArea]
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set channel_lx [$die xMin]
@@ -78,13 +76,12 @@ source flow/scan_stitch.tcl
 stitch_scan_chains $build/scan_chains.txt {core_clk {0 1 2 3 4 5 6 7}}
 
 # port buffers
-# Buffers go in after global placement, so that they stay at their pins in the channels.
 buffer_ports
 estimate_parasitics -placement
 
 # electrical repair
-# Slew and capacitance keep a fifth in hand for the long port wires in the channels, which read
-# worse once routed.
+# Slew and capacitance keep a 20% margin for the long port wires in the channels, which read worse
+# once routed.
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement

@@ -6,8 +6,8 @@ read_sdc constraints/ldm_channel.func.sdc
 file mkdir $build/reports
 
 # routing layers
-# Derating Metal2 and Metal3 by 0.65 and 0.5 overflowed by 1,782 at the south mouth of the north
-# channel, and 0.45 and 0.35 still by 20. These values left none.
+# Metal2 and Metal3 are derated only this far, because 0.45 and 0.35 still overflowed at the south
+# end of the north channel.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal3-Metal5
 set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.3
@@ -25,15 +25,14 @@ report_tns -max
 report_worst_slack -min
 
 # repair on global-route parasitics
-# Some long nets cross a macro on Metal5, and repair puts their buffers over it. The legaliser gets
-# room enough to move them off the macro, which is up to 166 rows high.
+# Repair puts buffers of long nets over a macro that they cross on Metal5. The legalizer gets room to
+# move them off the macro, which is up to 166 rows high.
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {1000 200}
 global_route -end_incremental
 
-# Nets that the repair reroutes through the crowded channel mouths come back slower than their
-# estimate, so repair and incremental routing alternate for up to three rounds.
+# repair rounds at global route
 set global_log $initial_log
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
@@ -76,8 +75,7 @@ write_db $build/grt.odb
 # detailed route
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
-# The first pass left 30 nets over the antenna ratio in spite of the repair at global route, so
-# diodes go in again on the routed nets, with another routing pass, for up to two rounds.
+# antenna rounds on the routed nets
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 5
   detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
@@ -92,9 +90,7 @@ global_connect
 
 write_db $build/route.odb
 
-# reports
-# The database is written first, because extraction drops the router's patches. The extracted
-# parasitics reach the timer only through a SPEF.
+# reports on extracted parasitics
 source flow/layout_procs.tcl
 extract_corners $build/route
 foreach corner {slow fast} {

@@ -7,8 +7,7 @@ read_sdc constraints/ldm_channel.func.sdc
 # scan_replace runs ahead of the power grid, because it crashes on a database that has one.
 scan_replace
 
-# Until the chains are stitched, every scan flop takes its enable from scan_en and shifts its own
-# Q back in, so that no scan pin floats and every one is timed.
+# self loops until the chains are stitched
 set scan_enable [[ord::get_db_block] findNet scan_en]
 foreach cell [get_cells -filter "ref_name =~ sg13g2_sdf*"] {
   set flop [sta::sta_to_db_inst $cell]

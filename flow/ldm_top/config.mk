@@ -5,7 +5,6 @@ project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 sram := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # corners and macro views
-# The partition is a hard macro here, so its own RTL is never synthesized at the top.
 export CORNERS = slow fast
 export SRAM_MACRO = RM_IHPSG13_1P_256x32_c2_bm_bist
 export CHANNEL_VIEWS ?= $(project)/build/ldm_channel/views
@@ -16,8 +15,8 @@ export ADDITIONAL_TYP_LIBS = $(CHANNEL_VIEWS)/ldm_channel_typ.lib $(sram)/lib/$(
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 
 # synthesis
-# The partition's own files are left out, since slang rejects their macros and submodules even in a black
-# box. The package and the clock gate wrapper are shared, so they stay.
+# The partition's files are left out, because slang rejects their macros and submodules even in a
+# black box. Only the shared package and clock gate wrapper stay.
 shared_rtl = rtl/ldm_pkg.sv rtl/ldm_clock_gate.sv
 top_rtl := $(shell python3 -c 'import json, sys; load = lambda n: json.load(open(n))["files"]; own = set(load(sys.argv[2])) - set(sys.argv[3:]); print(" ".join(f for f in load(sys.argv[1]) if f not in own))' $(project)/designs/ldm_top.json $(project)/designs/ldm_channel.json $(shared_rtl))
 export VERILOG_FILES ?= $(addprefix $(project)/,$(top_rtl))
@@ -39,9 +38,9 @@ export NORTH_BAND = 20
 export MACRO_HALO = 20 5
 export MACRO_ORIENTATIONS = ldm_channel:R0 RM_IHPSG13_1P_256x32_c2_bm_bist:MX
 export PIN_SIDES = north:cell* south:*
-# row: the four reorder srams in a row at the strip centre; pairs: a pair under each outer channel;
-# inner: the pairs SRAM_PAIR_GAP apart about the centre. After the tree, the pairs under the outer
-# channels overflowed the first global route by 4,118 on run T9's probe and the inner pairs by 431.
+# The reorder srams stand in a row at the strip centre (row), as a pair under each outer channel
+# (pairs), or as two pairs SRAM_PAIR_GAP apart about the centre (inner). After the tree the first
+# global route overflowed by 431 with inner and by 4,118 with pairs (run T9).
 export SRAM_ARRANGEMENT = inner
 export SRAM_PAIR_GAP = 900
 # width of each south port window, in um, or 0 to leave the ports free along the south edge
@@ -53,21 +52,19 @@ export MAX_ROUTING_LAYER = TopMetal1
 export SCAN_FLOP_CELLS = sg13g2_sdfrbp_1 sg13g2_sdfrbp_2
 
 # placement
-# The strip is sized for 43% when finished, not for the specification's 54%. Above the sram row only
-# Metal3 and Metal5 run along the strip, and placed at 44% to 54% the first global route overflowed
-# by 630 to 8,627 (run T4). Sized for 42% it overflowed by 166, as run T3's placement at 40% did
-# (175), which routed clean. The allowance for the tree, repair and hold buffers is run T3's growth
-# from synthesis to the final database (27%).
+# The strip is sized for 43% when finished, below the specification's 54%, because only Metal3 and
+# Metal5 run along the strip above the sram row. Placed at 44% to 54% the first global route
+# overflowed by 630 to 8,627 (run T4). TREE_AND_REPAIR_PCT is run T3's growth from synthesis to the
+# final database.
 export UTILIZATION_PCT = 43
 export STRIP_BELOW = ldm_channel
 export TREE_AND_REPAIR_PCT = 28
 
 # The placed top is checked against the finished target less this margin, since the tree and the hold
-# buffers add about 9% of its area after placement. Run T5 placed at 38.0% and read 41.2% after the
-# tree, and on the partition's early views in CI the placement read 37.9%.
+# buffers add about 9% of its area after placement (run T5).
 export UTILIZATION_MARGIN_PCT = 6
 export PLACE_DENSITY = 0.62
-# a width in um holds each channel's skid buffers, bridge and staging registers under its partition's pins
+# channel regions under the partition pins, width in um
 export STRIP_REGIONS = 0
 
 # clock tree
@@ -78,13 +75,12 @@ export TOP_TREE_ROUTED_LAG_NS = 0.21
 
 # routing
 # Metal3 is derated little, because across the reorder SRAM row only Metal5 is left for wires along
-# the strip. Detailed routing alone is given more threads than the other stages.
+# the strip.
 export ROUTE_ADJUSTMENTS = Metal2 0.3 Metal3 0.15 Metal4 0.1 Metal5 0.05 TopMetal1 0.1
 export DETAILED_ROUTE_THREADS = 8
 export ROUTE_OVERFLOW_LIMIT = 5000
 
 # extraction for routed timing, as sign-off extracts
-# Cut resistances in ohms are the kit's; the capacitance scale of each corner is sign-off's.
 export EXTRACTION_CUT_OHMS = Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2
 export EXTRACTION_CAP_SCALE = slow 1.12 fast 0.88
 

@@ -31,8 +31,8 @@ set tree_y [expr {($sram_top + $strip_top) / 2}]
 set leaf_y [expr {$strip_top - $halo - round(2 * $dbu)}]
 
 # macro clock pins off the tree
-# The SRAM clock pins are taken off core_clk here and hung on the register tree once it is built,
-# because the tree builder would otherwise give them a macro tree of their own that clocks them early.
+# The SRAM clock pins stay off core_clk until the register tree is built, because the tree builder
+# would give them an early tree of their own.
 set sram_clock_pins {}
 foreach sram $srams {
   set pin [$sram findITerm A_CLK]
@@ -41,9 +41,6 @@ foreach sram $srams {
 }
 
 # partition h-tree
-# From the split at the south centre, a run on each side reaches the centre of a pair of partitions,
-# and a branch from there reaches each partition's clock pin, so that all four paths have the same
-# length and the same buffers. The runs are cut into four equal spans and the branches into two.
 set tree_cell sg13g2_buf_16
 set run_spans 4
 set tree_buffers {}
@@ -80,9 +77,8 @@ set split [clock_buffer htree_split $tree_cell $halves $split_x $tree_y]
 lappend tree_buffers $split
 
 # top branch
-# Every register, clock gate and latch of the top that core_clk reaches directly moves to the top's
-# own tap, which the tree builder takes from there. Its driver is an sg13g2_buf_16, because the tree
-# builder skips a net whose driver is one of its own buffers.
+# The top tap is driven by an sg13g2_buf_16, because the tree builder skips a net driven by one of its
+# own buffers.
 set root_net [$block findNet core_clk]
 set top_loads {}
 foreach iterm [$root_net getITerms] {
@@ -101,11 +97,10 @@ foreach buffer $tree_buffers {
 }
 
 # register trees
-# The top's tap, hclk and every gated clock are listed, since a net behind a clock gate gets no tree
-# unless it is named, and without the list the h-tree would be buffered again. The names go in as
-# plain words, because the tree builder does not read the braces of a Tcl list. Dummy loads are off,
-# because the tree builder finds no layout for sg13g2_inv_4. Its own non-default rule on the root of
-# each tree is off too, since those 175 roots in the strip tripled the global route's overflow.
+# Every gated net is named, or it gets no tree, and the names go in as plain words because the tree
+# builder does not read a Tcl list. Dummy loads are off, because the tree builder finds no layout for
+# sg13g2_inv_4. Its own rule on the tree roots is off too, because 175 roots in the strip tripled the
+# global route overflow.
 set core_gates [lmap iterm [$top_tap_net getITerms] {
   if {![$iterm isInputSignal] || ![string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} continue
   $iterm getInst
@@ -118,7 +113,7 @@ set fabric_gates [lmap iterm [$fabric_net getITerms] {
 
 # clock gates at their registers
 # Placement leaves a gate near its enable logic, up to 1.3 mm from its registers, so each gate moves to
-# the centre of its registers before their tree is built.
+# the centre of its registers.
 set moved {}
 foreach gate [concat $core_gates $fabric_gates] {
   set sinks [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -136,12 +131,9 @@ detailed_placement
 puts [format "clock gates moved to their registers: %d, up to %.0f um" [llength $moved] [tcl::mathfunc::max 0 {*}$moved]]
 
 # spine of the top's branch
-# From the one tap, the tree builder served the 6.9 mm strip badly: a leaf at the centre drove a clock
-# gate 2.5 mm away, and the skid buffers behind it came 0.43 ns late at slow and 0.73 ns at fast. The
-# top's sinks are therefore split by position into eight bins along the strip. A tap at each bin's
-# centre drives its sinks, and a balanced binary spine joins the taps to the top's tap. Spans longer
-# than 600 um get a repeater at their middle on both sides, so that every path keeps the same buffers.
-# The tree builder then builds each bin on its own.
+# The top's sinks are split into eight bins along the strip, and a balanced spine joins the bin taps,
+# because a single tap left the skid buffers up to 0.73 ns late. Spans over 600 um get a repeater on
+# both sides, so that every path keeps the same buffers.
 set core_box [$block getCoreArea]
 set bins 8
 set bin_width [expr {[$core_box dx] / double($bins)}]
@@ -215,9 +207,8 @@ detailed_placement
 set_propagated_clock [all_clocks]
 
 # fanout of the tree builder's roots
-# On a gated net of 64 or 128 registers the tree builder drives every leaf buffer from the root, up to
-# 32 of them, against the kit's fanout limit of 8. The loads of such a net are split by position into
-# groups of at most eight, each behind a buffer of its own.
+# On a large gated net the tree builder drives up to 32 leaf buffers from the root, against the kit's
+# fanout limit of 8, so the loads are split by position into groups of eight.
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set loads [lmap iterm [$net getITerms] {
@@ -238,10 +229,9 @@ foreach net [$block getNets] {
 detailed_placement
 
 # wire values of the clock nets
-# The estimate takes the clock wire values for nets of the clock type, here Metal5's. Only the port,
-# root and h-tree nets route there, while the register trees take Metal2 to Metal4. Those keep the
-# signal values until the database is written: on Metal5 values the top's sinks came out 0.4 ns later
-# at global route than balanced here.
+# Only the port, root and h-tree nets keep the clock type and its Metal5 values until the database is
+# written. The register trees route on Metal2 to Metal4, and estimated as Metal5 the top's sinks
+# arrived 0.4 ns later at global route than balanced here.
 foreach net [$block getNets] {
   if {[regexp {^(core_clk|clock_root_.*|htree_.*)$} [$net getName]]} {
     $net setSigType CLOCK
@@ -252,12 +242,9 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 
 # top sinks against the partitions
-# The top's sinks are balanced to the partitions' own, which sit at the partition pin arrival plus the
-# model's mean insertion. Where the top's latest leaves come after that, shared buffers after the
-# split delay all four partitions alike. The latest leaves are taken at the 99th percentile, because
-# a single leaf with a long wire otherwise set the whole top 0.2 ns late.
-# Routed and extracted, run T3 reached the partition pins 0.37 ns and the top's own sinks 0.21 ns later
-# on average than estimated here. The targets allow for both.
+# Where the top's latest leaves come after the partitions' mean sink, buffers after the split delay
+# all four partitions alike. The latest leaf is taken at the 99th percentile, because a single leaf
+# with a long wire set the whole top 0.2 ns late. The targets allow for the routed lags of run T3.
 set pin_lag $::env(HTREE_ROUTED_LAG_NS)
 set top_lag $::env(TOP_TREE_ROUTED_LAG_NS)
 proc top_target {} {
@@ -284,7 +271,6 @@ for {set i 0} {$i < 10 && $latest_leaf > $target} {incr i} {
 puts [format "top sinks: latest leaf %.3f ns, target %.3f ns at slow" $latest_leaf $target]
 
 # padding of the top's tree
-# The delay of one buffer is measured again after each pass.
 for {set pass 1} {$pass <= 5} {incr pass} {
   set top_paths [tree_paths $top_tap_net [list $top_tap]]
   set pads {}
@@ -299,9 +285,8 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 }
 
 # shared root segment
-# Delay shared by every sink goes in between the port and the split, one buffer at a time, until the
-# mean insertion to the partitions' sinks reaches the target. Path pessimism removal credits it, so it
-# adds insertion without adding skew.
+# Buffers between the port and the split add insertion without skew, because path pessimism removal
+# credits a segment that every sink shares.
 set pin_target [expr {$::env(CLOCK_INSERTION_NS) - $model_mean}]
 set root_buffers {}
 for {set i 0} {$i < 40} {incr i} {
@@ -317,13 +302,10 @@ for {set i 0} {$i < 40} {incr i} {
 puts [format "root segment: %d buffers, partition pins at %.3f ns, target %.3f ns" [llength $root_buffers] $pin_slow $pin_target]
 
 # macro clock pins on the register tree
-# Each SRAM clock pin goes onto the leaf net, within 250 um and with a free load, whose sinks' mean
-# arrival comes closest to the target. Where every such leaf that near is full, the reach doubles.
 set target [top_target]
 set top_paths [tree_paths $top_tap_net [list $top_tap]]
 
-# Only a leaf that no clock gate drives takes an SRAM clock pin, because the SRAMs run on the ungated
-# clock. Run T3 hung all four on gated leaves, and the reorder then wrote at the wrong times.
+# SRAM clock pins go only on ungated leaves, because the SRAMs run on the ungated clock (run T3).
 set ungated_paths [dict filter $top_paths script {name path} {
   expr {![llength [lsearch -all -glob [lmap inst $path { [$inst getMaster] getName }] *lgcp*]]}
 }]
@@ -353,9 +335,8 @@ foreach pin $sram_clock_pins {
 }
 
 # double width and spacing on the h-tree
-# The root's nets join neighbouring buffers and keep the default rule, because the global router
-# counts a non-default net far above its tracks where it runs upright, and the column of root buffers
-# at the split then overflowed.
+# The root nets keep the default rule, because the global router overcounts a vertical non-default
+# net and the column of root buffers at the split overflowed.
 create_ndr -name clock_double -width {Metal5:TopMetal1 *2} -spacing {Metal5:TopMetal1 *2}
 foreach net [$block getNets] {
   if {[string match htree_* [$net getName]]} {
@@ -374,10 +355,8 @@ global_connect
 estimate_parasitics -placement
 
 # insertion by sink group
-# Partition sinks are the pin arrival plus the latency model. The spread is the latest less the
-# earliest arrival over every sink, and the derated skew the latest late arrival less the earliest
-# early one, with the late model on the late pin arrival, less the pessimism that path pessimism
-# removal credits for the segment up to the split.
+# Partition sinks are the pin arrival plus the latency model. The derated skew is credited with the
+# pessimism removed on the segment up to the split.
 proc insertion_report {file} {
   set report [open $file w]
   puts $report [format "%-24s %-6s %6s %7s %7s %7s" group corner sinks min mean max]
@@ -433,7 +412,7 @@ estimate_parasitics -placement
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 
-# electrical repair against the fanout limit, which placement did not have
+# electrical repair
 repair_design -max_wire_length 600 -slew_margin 40
 detailed_placement
 
@@ -444,8 +423,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # delay cells at the macro data pins
-# The reorder writes with bit masks, so A_BM needs them as well as A_DIN, and the pins keep 0.1 ns in
-# hand for the routed wires.
+# The reorder writes with bit masks, so A_BM needs them as well as A_DIN. The pins keep a 0.1 ns
+# margin for the routed wires.
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1

@@ -27,25 +27,21 @@ set rule_nets [lmap net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL"} continue
   set net
 }]
-# Only the nets that the repair touches are routed again, and the others keep their guides.
+# guides kept for untouched nets
 set before [snapshot_nets $block]
 set guides [save_guides $block]
 routing_view
 global_route -start_incremental
 timing_view
 
-# top's sinks against the partitions on extracted parasitics
-# Branches of the top's own tree that come earlier than the partitions' mean sink are padded as at the
-# tree stage, in one pass.
+# top sinks against the partitions
 source flow/clock_procs.tcl
 set channels [instances_of ldm_channel]
 set model_mean [dict get [read_latency_model slow] mean]
 
 # root segment on extracted parasitics
-# The tree stage sized the shared root segment on estimates and the lags of an earlier run. Root
-# buffers come out of it or go into it, one buffer delay at a time, until the partitions' mean
-# insertion lies within half a buffer of CLOCK_INSERTION_NS. Every sink shares the segment, so the
-# change moves the whole block alike and leaves the skew as it is.
+# Root buffers are removed or added until the partitions' mean insertion is within half a buffer of
+# CLOCK_INSERTION_NS. Every sink shares the segment, so the skew does not change.
 set root_chain [lsort -dictionary [lmap inst [$block getInsts] {
   if {![string match clock_root_buffer_* [$inst getName]]} continue
   $inst getName
@@ -76,16 +72,14 @@ pad_early_branches $top_paths $target sg13g2_buf_2 0.12
 puts [format "eco: %d clock buffers ahead of early branches, target %.3f ns at slow" [llength $pads] $target]
 
 # repair
-# The parasitics are extracted as sign-off extracts them, so the margins are small. Setup is repaired
-# in mode func with scan_en at 0, as sign-off times it, and hold in both modes and at both corners.
+# Setup is repaired in mode func with scan_en at 0, as sign-off times it, and hold in both modes.
 remove_fillers
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # removal at the asynchronous reset pins
-# Hold repair leaves removal checks alone, and run T5 missed removal by 0.040 ns from core_rst_n. A
-# delay cell goes in at each reset pin that misses, for up to three rounds.
+# Hold repair ignores removal checks, so a delay cell goes in at each reset pin that misses (run T5).
 for {set round 1} {$round <= 3} {incr round} {
   set misses [find_timing_paths -path_delay min -path_group asynchronous -group_path_count 1000 \
     -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)]

@@ -10,8 +10,6 @@ link_design ldm_top
 read_sdc $sdc
 
 # tie cells, one for each load
-# Synthesis leaves one tie cell for the whole design, whose net would reach every sram A_DLY pin and the
-# reset pin of every flop without reset. It is split before the abc buffers go.
 foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   set library [get_name [get_property [lindex [get_lib_cells */[file dirname $tie]] 0] library]]
   repair_tie_fanout $library/$tie
@@ -35,10 +33,6 @@ set die_width [expr {2 * $channel_edge + ([llength $channels] - 1) * $channel_pi
 set die_width [expr {ceil($die_width / 0.48) * 0.48}]
 
 # south strip from the measured cell area
-# The strip spans the core width between the core's south edge and the partitions. Flops count at the
-# size of their scan twin, and TREE_AND_REPAIR_PCT is added for the port buffers, the repair, the clock
-# tree and the hold buffers, so that the finished strip lands near the target. The floor is the sram row
-# with its halos.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -89,11 +83,7 @@ foreach inst $channels {
   incr index
 }
 
-# reorder srams
-# Mirrored so that the pin edge faces north into the strip logic. In a row at the strip centre the middle
-# gap is wider, so that core_clk can rise from the south centre between the srams. As two pairs, each pair
-# sits under the channel between the two outer partitions on its side, which leaves the centre and the
-# partition pins of u_channel1 and u_channel2 free of macros (SRAM_ARRANGEMENT).
+# reorder srams, pins facing the strip logic
 set sram_gap 20.0
 set centre_gap 60.0
 if {$::env(SRAM_ARRANGEMENT) eq "row"} {
@@ -106,8 +96,7 @@ if {$::env(SRAM_ARRANGEMENT) eq "row"} {
     set x [expr {$x + $sram_width + ([llength $origins] == [llength $srams] / 2 ? $centre_gap : $sram_gap)}]
   }
 } elseif {$::env(SRAM_ARRANGEMENT) eq "pairs"} {
-  # The step from one macro of a pair to the other is rounded up to the site grid, so that the gap
-  # keeps the halos' full width.
+  # pairs under the outer channels
   set step [expr {ceil(($sram_width + $sram_gap) / 0.48) * 0.48}]
   set origins {}
   foreach pair {0 1} {
@@ -117,7 +106,7 @@ if {$::env(SRAM_ARRANGEMENT) eq "row"} {
   }
 } elseif {$::env(SRAM_ARRANGEMENT) eq "inner"} {
   # The pairs stand SRAM_PAIR_GAP apart about the centre, so that the reorder's shared logic between
-  # them reaches both slots.
+  # them reaches both pairs.
   set step [expr {ceil(($sram_width + $sram_gap) / 0.48) * 0.48}]
   set pair_width [expr {$step + $sram_width}]
   set left_first [expr {floor(($die_width / 2 - $::env(SRAM_PAIR_GAP) / 2.0 - $pair_width) / 0.48) * 0.48}]
@@ -131,9 +120,8 @@ foreach inst $srams x $origins {
 }
 
 # rows
-# The x halo of 20 um removes the rows from the channels between partitions and from the gaps between
-# srams, which leaves plain channels there. The sliver left in the middle gap is dropped too, because no
-# TopMetal1 strap would reach its rails.
+# The x halo leaves plain channels between the partitions and between the srams. The sliver in the
+# middle gap is dropped, because no TopMetal1 strap would reach its rails.
 cut_rows -halo_width_x [lindex $::env(MACRO_HALO) 0] -halo_width_y $sram_halo -row_min_width 30
 
 # clock entry

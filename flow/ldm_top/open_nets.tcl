@@ -3,7 +3,7 @@ source flow/layout_procs.tcl
 read_corners
 read_db $::env(OPEN_NETS_ODB)
 
-# open and unrouted nets, listed for the session that routes them again
+# open and unrouted nets
 set prefix $::env(OPEN_NETS_PREFIX)
 extract_corners $prefix
 read_spef $prefix.spef

@@ -33,8 +33,8 @@ set band_pitch 60.0
 set band_offset [format %.2f [expr {fmod([$first yMax] / double($dbu) + 3.0 - $core_bottom, $band_pitch)}]]
 
 # top grid
-# The Metal5 straps are 1 um wide and centred between two rails. pdngen drops the stacked vias from a
-# rail up to TopMetal1 where a wider strap comes near it (1.6 um failed), and the rail is then left open.
+# The Metal5 straps are 1 um wide and centred between two rails, because near a wider strap pdngen
+# drops the stacked vias from the rail to TopMetal1 and leaves the rail open.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer Metal5 -width 1.0 -spacing 2.78 -pitch 45.36 -offset 20.29
@@ -45,21 +45,20 @@ add_pdn_connect -grid top -layers {Metal5 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # partitions
-# Their TopMetal1 straps are their supply pins, and the top's TopMetal2 straps cross them.
 define_pdn_grid -name partition -macro -cells ldm_channel
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # reorder srams
-# Their supply pins run upright on Metal4, and Metal5 straps across the macro pick them up. Over the
-# macros only Metal5 is left for wires along the strip, so the straps stand 40 um apart. At 20 um the
-# first global route after the tree overflowed by 50 in a column at the east end of the west pair (run T9).
+# The Metal5 straps stand 40 um apart, because over the macros only Metal5 is left for wires along the
+# strip. At 20 um the global route overflowed (run T9).
 define_pdn_grid -name sram -macro -cells $sram_macro -halo 2.0
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 40.0 -offset 6.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-# The top's TopMetal1 stays off the partitions, whose own straps on that layer are their pins. pdngen
-# trims a strap only where it would short to a pin, so obstructions hold them off while it runs.
+# partition keep-outs
+# Obstructions keep the top's TopMetal1 straps off the partitions while pdngen runs, because it trims
+# a strap only where it would short to a pin.
 set keepouts {}
 set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
 foreach inst $channels {

@@ -10,9 +10,8 @@ set_max_fanout 8 [current_design]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # synchronizer nets
-# Timing-driven placement buffers long nets for good. At 46% it put a buffer between the two stages of
-# a bridge synchronizer, which then no longer read as a synchronizer to the chains or the crossing
-# checks. The net from each first stage stays untouched, except while the chains are stitched.
+# The net from each first stage is left untouched, because timing-driven placement put a buffer
+# between two synchronizer stages, which the chains and the crossing checks then no longer recognized.
 set synchronizer_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   set output [$inst findITerm Q]
@@ -25,9 +24,6 @@ foreach net $synchronizer_nets {
 }
 
 # channel regions
-# With STRIP_REGIONS at a width in um, each channel's skid buffers, bridge and staging registers are held
-# in a region of that width under their own partition's pins, so that only the merged and shared traffic
-# runs along the strip. The placer keeps every other cell out of the regions.
 if {$::env(STRIP_REGIONS) > 0} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -76,8 +72,8 @@ foreach net $synchronizer_nets {
   $net setDoNotTouch 1
 }
 
-# The regions guide the global placement only. repair_design stopped on a buffer inside one
-# (RSZ-2008, run T8), so they go before it, and the cells stay where the placement put them.
+# The regions are removed before repair, because repair_design stopped on a buffer inside one
+# (RSZ-2008, run T8).
 foreach region [[ord::get_db_block] getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
@@ -86,13 +82,13 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 # port buffers and electrical repair
-# The strip is 6.9 mm long and its nets cross it, so long wires are buffered at 600 um and slews are held
-# to 60% of the Liberty limit. Weak gates otherwise drove 3 mm nets at the edge of the 2.5 ns limit.
+# Long wires are buffered at 600 um and slews held to 60% of the Liberty limit, because weak gates
+# drove 3 mm nets along the strip at the edge of the 2.5 ns limit.
 buffer_ports
 
 # sram outputs
-# Each A_DOUT pin drives its net through a buffer at the pin, since the macro's output is held to
-# 64 fF and run T5 routed one such net to 102 fF after repair.
+# Each A_DOUT pin gets a buffer at the pin, because the macro output is limited to 64 fF and one such
+# net reached 102 fF after repair (run T5).
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_macro"] -filter "direction == output"] {
   set net [get_nets -of_objects $pin]

@@ -9,16 +9,14 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # routing layers
-# TopMetal2 carries the top's power.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # antenna diodes at the partition edges
-# The partition's abstract has no antenna values, so a long top net into a partition input, or out of
-# a partition output, can break the rule inside the GDS while check_antennas passes. A diode goes
-# beside each partition input and beside each gate that a partition output drives.
+# The partition abstract has no antenna values, so check_antennas misses a long top net into or out of
+# a partition. A diode goes beside each partition input and each gate that a partition output drives.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc place_diode {net x y} {
@@ -50,9 +48,8 @@ detailed_placement
 global_connect
 
 # clock nets for the global route
-# The global route runs before the constraints are read, with the clock type on the port, root and
-# h-tree nets alone. The register trees' inner nets on Metal5 and TopMetal1 overflowed TopMetal1
-# (2,272 against 17).
+# Only the port, root and h-tree nets keep the clock type during the global route, because the register
+# trees on Metal5 and TopMetal1 overflowed TopMetal1.
 set rule_nets [lmap net [$block getNets] {
   if {[$net getNonDefaultRule] eq "NULL"} continue
   set net
@@ -61,9 +58,8 @@ set clock_nets {}
 routing_view
 
 # global route
-# A first pass without the router's own overflow iterations shows whether the placement can route at
-# all. Above ROUTE_OVERFLOW_LIMIT those iterations ran for half an hour without converging, so the
-# stage stops there.
+# A first pass without overflow iterations checks the placement. The stage stops above
+# ROUTE_OVERFLOW_LIMIT, because the iterations then ran for half an hour without converging.
 utl::teeStringBegin
 global_route -congestion_iterations 0 -congestion_report_file $build/reports/grt_congestion_first.rpt \
   -allow_congestion -verbose
@@ -101,8 +97,7 @@ utl::teeStringBegin
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_repair.rpt
 append global_log [utl::teeStringEnd]
 
-# Nets that the repair reroutes come back slower than their estimate, so repair and incremental
-# routing alternate for up to three rounds.
+# repair rounds at global route
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} break
@@ -152,8 +147,7 @@ set threads [thread_count]
 set_thread_count $::env(DETAILED_ROUTE_THREADS)
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
-# Diodes go in again on routed nets that still break the ratio, with another routing pass, for up to
-# two rounds.
+# antenna rounds on the routed nets
 source flow/layout_procs.tcl
 source flow/ldm_top/route_procs.tcl
 antenna_rounds $block $build/reports/route_antenna route_diode timing_view $build/reports/route_drc.rpt
@@ -168,9 +162,7 @@ global_connect
 
 write_db $build/route.odb
 
-# reports
-# The database is written first, because extraction drops the router's patches. The extracted
-# parasitics reach the timer only through a SPEF.
+# reports on extracted parasitics
 extract_corners $build/route
 foreach corner {slow fast} {
   read_spef -corner $corner $build/route_$corner.spef

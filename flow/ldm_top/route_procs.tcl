@@ -1,8 +1,7 @@
 # guides of the nets that keep their wires
-# A global route gives new guides also to nets that it has no reason to route again, and the detailed
-# router then cut h-tree and spine nets whose wires lay outside them: 16 nets in the ECO of run T5,
-# and 14 in that of run T6, whose global route was incremental. Every net that keeps its wire gets its
-# own guides back before the detailed route.
+# Every net that keeps its wire gets its own guides back before detailed routing. A global route also
+# gives new guides to unchanged nets, and the detailed router then cut h-tree and spine nets whose
+# wires lay outside them (runs T5 and T6).
 proc save_guides {block} {
   set saved [dict create]
   foreach net [$block getNets] {
@@ -34,9 +33,8 @@ proc restore_guides {block saved} {
   return $restored
 }
 
-# The detailed router of the ECO takes the h-tree and spine without their non-default rule. With the
-# rule on, it rewired 14 of those nets that the ECO had not changed, and left them open (run T6),
-# although their guides were their own.
+# The ECO's detailed route sees the h-tree and spine without their non-default rule, because with the
+# rule it rewired unchanged nets and left them open (run T6).
 proc detail_view {} {
   foreach net $::clock_nets {
     $net setSigType CLOCK
@@ -44,9 +42,7 @@ proc detail_view {} {
 }
 
 # antenna rounds after detailed routing
-# Up to two rounds of diodes, each followed by an incremental route of the nets that took one, with
-# every other net on its own guides. view names the proc that sets the clock nets up for the detailed
-# router.
+# view names the proc that prepares the clock nets for the detailed router.
 proc antenna_rounds {block report_prefix diode_prefix view drc_report} {
   for {set round 1} {$round <= 2 && [check_antennas -report_file ${report_prefix}_$round.rpt]} {incr round} {
     set guides [save_guides $block]
@@ -60,8 +56,8 @@ proc antenna_rounds {block report_prefix diode_prefix view drc_report} {
       }
     }
     puts "antenna round $round, diodes on [llength $diode_nets] nets"
-    # Without a report file of its own, the incremental route wrote its congestion report under a
-    # garbled name in the working folder.
+    # The incremental route needs its own report file, or it writes one under a garbled name in the
+    # working folder.
     global_route -end_incremental -allow_congestion -congestion_report_file ${report_prefix}_congestion_$round.rpt
     $view
     restore_guides $block $guides
@@ -70,11 +66,8 @@ proc antenna_rounds {block report_prefix diode_prefix view drc_report} {
 }
 
 # open nets after the ECO's detailed routes
-# Even with their own guides and without their rule, the detailed router rewired three h-tree nets
-# that the ECO had not changed and left them open (run T6). Each round writes the database and
-# extracts it in a session of its own, since extraction drops the router's patches, and every net
-# that is found open then loses its wires and is routed again. The stage stops if any is left after
-# three rounds.
+# The detailed router can still leave unchanged h-tree nets open (run T6). Each round extracts the
+# written database in a separate session, because extraction drops the router's patches.
 proc open_net_names {report} {
   set file [open $report]
   set text [read $file]

@@ -8,8 +8,7 @@ set_dont_use $never_added
 # The swap comes ahead of the power grid, since scan_replace crashes on a database that has one.
 scan_replace
 
-# Until the chains are stitched after placement, every scan flop takes its enable from scan_en and
-# shifts its own Q back in, so that no scan pin floats and every one is timed.
+# self loops until the chains are stitched
 set scan_enable [[ord::get_db_block] findNet scan_en]
 foreach cell [get_cells -filter "ref_name =~ sg13g2_sdf*"] {
   set flop [sta::sta_to_db_inst $cell]

@@ -29,10 +29,7 @@ proc read_corners {} {
 }
 
 # modes and corners, for the routed stages
-# Each mode gets a scene at each corner, as sign-off times them, and the libraries come before the
-# database. SCAN_EN holds scan_en at 0 in mode func, as sign-off's mode variables do. The port budget
-# helper refuses a second input delay on a port with a reference pin, since OpenSTA can't replace one,
-# but the shift mode's delays go into constraints of their own.
+# The libraries must be read before the database.
 proc read_scene_libraries {} {
   dict for {corner files} $::corner_libraries {
     foreach file $files {
@@ -63,6 +60,9 @@ proc read_scenes {spef_prefix} {
   read_sdc -mode func $::sdc
   set_propagated_clock [all_clocks]
   unset ::env(SCAN_EN)
+
+  # The port budget helper refuses a second input delay on a port with a reference pin, so its record
+  # is cleared for the shift mode, whose delays are separate constraints.
   if {[namespace exists ::clock_arrival]} {
     set ::clock_arrival::referenced {}
   }
@@ -85,12 +85,10 @@ proc instances_of {master_name} {
   return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
 }
 
-# Cell ports go above their own partition, found through the net on its cell_valid pin. Every other
-# port goes on the south edge, clear of the sram macros, where core_clk alone sits at the centre. The
-# two LLR outputs sit in windows on either side of the centre, so that each output's registers stay
-# together: in run T5 the LLR ports spread over 2 mm, and so did the 48 output registers behind one
-# clock gate. With the decoder and AHB ports in windows as well, the centre overflowed the first global
-# route by 6,125 after the clock tree (run T7).
+# port placement
+# The two LLR outputs get windows on either side of the centre, so that each output's registers stay
+# together (run T5). The decoder and AHB ports stay free, because windows for them overflowed the
+# centre (run T7).
 proc place_ports {} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -103,7 +101,7 @@ proc place_ports {} {
       -region top:[expr {round($centre - 150)}]-[expr {round($centre + 150)}]
   }
 
-  # The windows run outwards from the clock port at the centre, past the sram macros.
+  # windows outwards from the centre
   set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $dbu}]
   set blocked [list [list [expr {$centre - 30}] [expr {$centre + 30}]]]
   foreach sram [instances_of $::sram_macro] {
@@ -147,8 +145,7 @@ proc place_ports {} {
   place_pins -hor_layers Metal3 -ver_layers Metal4 -exclude left:* -exclude right:* {*}$excludes
 }
 
-# Windows of a given width along the south edge, from x in a direction (-1 west, 1 east), each the
-# next free stretch that no blocked range cuts.
+# free windows along the south edge, direction -1 west or 1 east
 proc port_windows {x direction count width blocked} {
   set windows {}
   while {[llength $windows] < $count} {
@@ -172,12 +169,10 @@ proc port_windows {x direction count width blocked} {
 }
 
 # the global router's view of the clock nets
-# The router puts every clock net above the leaves into the -clock layer range, and takes as clock nets
-# those that the timer's clocks reach. Only the port net, the root and the h-tree belong on Metal5 and
-# TopMetal1, so they alone keep the clock type while it runs, and the h-tree's non-default rule is off.
-# With the rule on, the router dropped it from one net at a time under congestion and began its fifty
-# overflow iterations again after each, 12 minutes a net. The timer's view puts both back. The caller
-# sets ::rule_nets and ::clock_nets.
+# Only the port, root and h-tree nets keep the clock type while the router runs, so that only they take
+# the -clock layer range. The non-default rule is off too, because under congestion the router dropped
+# it one net at a time and restarted its overflow iterations after each. The caller sets ::rule_nets
+# and ::clock_nets.
 proc routing_view {} {
   foreach net [[ord::get_db_block] getNets] {
     if {[regexp {^(core_clk|clock_root_.*|htree_.*)$} [$net getName]]} {
