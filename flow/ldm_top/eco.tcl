@@ -99,7 +99,7 @@ check_placement
 set changed [destroy_changed_wires $block $before]
 puts "eco: [llength $changed] nets to route again"
 routing_view
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
+end_incremental_route $build/reports/eco_congestion.rpt
 detail_view
 puts "eco: own guides back on [restore_guides $block $guides] nets"
 

@@ -1,4 +1,5 @@
 source flow/ldm_top/setup.tcl
+source flow/ldm_top/route_procs.tcl
 read_corners
 read_db $build/cts.odb
 source $platform/setRC.tcl
@@ -94,7 +95,7 @@ repair_design
 global_route -start_incremental
 detailed_placement
 utl::teeStringBegin
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_repair.rpt
+end_incremental_route $build/reports/grt_congestion_repair.rpt
 append global_log [utl::teeStringEnd]
 
 # repair rounds at global route
@@ -106,7 +107,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   detailed_placement
   utl::teeStringBegin
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/grt_congestion_round$round.rpt
+  end_incremental_route $build/reports/grt_congestion_round$round.rpt
   append global_log [utl::teeStringEnd]
 }
 puts "repair rounds at global route: [expr {$round - 1}]"
@@ -149,7 +150,6 @@ detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 
 # antenna rounds on the routed nets
 source flow/layout_procs.tcl
-source flow/ldm_top/route_procs.tcl
 antenna_rounds $block $build/reports/route_antenna route_diode timing_view $build/reports/route_drc.rpt
 set_thread_count $threads
 check_antennas -report_file $build/reports/route_antenna.rpt

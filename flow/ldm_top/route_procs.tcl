@@ -41,6 +41,20 @@ proc detail_view {} {
   }
 }
 
+# incremental route end
+# The router keeps the report name only as a pointer to a string that is freed after the command, so
+# its congestion report can come out under a garbled name in the working folder. Such a file is moved
+# to the name that was asked for.
+proc end_incremental_route {report} {
+  set before [glob -nocomplain -tails -directory [pwd] *]
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  foreach name [glob -nocomplain -tails -directory [pwd] *] {
+    if {$name ni $before && ![regexp {^[[:print:]]+$} $name]} {
+      file rename -force -- [file join [pwd] $name] $report
+    }
+  }
+}
+
 # antenna rounds after detailed routing
 # view names the proc that prepares the clock nets for the detailed router.
 proc antenna_rounds {block report_prefix diode_prefix view drc_report} {
@@ -56,9 +70,7 @@ proc antenna_rounds {block report_prefix diode_prefix view drc_report} {
       }
     }
     puts "antenna round $round, diodes on [llength $diode_nets] nets"
-    # The incremental route needs its own report file, or it writes one under a garbled name in the
-    # working folder.
-    global_route -end_incremental -allow_congestion -congestion_report_file ${report_prefix}_congestion_$round.rpt
+    end_incremental_route ${report_prefix}_congestion_$round.rpt
     $view
     restore_guides $block $guides
     detailed_route -output_drc $drc_report -verbose 1
@@ -123,7 +135,7 @@ proc mend_open_nets {block prefix view drc_report} {
         odb::dbWire_destroy $wire
       }
     }
-    global_route -end_incremental -allow_congestion -congestion_report_file ${prefix}_congestion_$round.rpt
+    end_incremental_route ${prefix}_congestion_$round.rpt
     $view
     restore_guides $block $guides
     detailed_route -output_drc $drc_report -verbose 1
