@@ -408,7 +408,9 @@ proc stitch_scan_chains {listing domains {partitions {}}} {
         if {[lindex $source 0] ne "pin" || [lindex $source 1] ne $previous_out || [$previous_out getNet] ne $source_net} {
           error "scan: port $out_name is not on the net of the last partition's $out_name"
         }
+        # The partition's net would keep the port's name and be written out as a second driver of it.
         $out_port disconnect
+        $source_net rename scan_partition_out_$chain
         set sink_net [scan_new_net $block scan_link_$chain]
         $out_port connect $sink_net
       } else {
