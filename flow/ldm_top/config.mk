@@ -68,10 +68,12 @@ export PLACE_DENSITY = 0.62
 export STRIP_REGIONS = 0
 
 # clock tree
-# The lags are the mean arrivals of run T3 at sign-off less their estimate at the tree stage.
+# The lags are the mean flat arrivals of run T11 after its ECO less their estimate at the tree stage,
+# at the partition pins and at the top's own sinks. Run T3's 0.37 and 0.21 ns left the top's sinks
+# half a nanosecond behind the partitions.
 export CLOCK_INSERTION_NS = 4.6
-export HTREE_ROUTED_LAG_NS = 0.37
-export TOP_TREE_ROUTED_LAG_NS = 0.21
+export HTREE_ROUTED_LAG_NS = 0.47
+export TOP_TREE_ROUTED_LAG_NS = 0.83
 
 # routing
 # Metal3 is derated little, because across the reorder SRAM row only Metal5 is left for wires along
