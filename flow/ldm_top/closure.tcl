@@ -184,33 +184,7 @@ detailed_placement
 check_placement
 
 # reroute what changed
-set changed [destroy_changed_wires $block $before]
-puts "closure: [llength $changed] nets to route again"
-routing_view
-set report_before [glob -nocomplain -tails -directory [pwd] *]
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/closure_congestion.rpt
-# The router keeps only a pointer to the report name, so its report can come out under a garbled name
-# in the working folder. Such a file is moved to the name asked for.
-foreach name [glob -nocomplain -tails -directory [pwd] *] {
-  if {$name ni $report_before && ![regexp {^[[:print:]]+$} $name]} {
-    file rename -force -- [file join [pwd] $name] $build/reports/closure_congestion.rpt
-  }
-}
-detail_view
-puts "closure: own guides back on [restore_guides $block $guides] nets"
-
-set threads [thread_count]
-set_thread_count $::env(DETAILED_ROUTE_THREADS)
-detailed_route -output_drc $build/reports/closure_drc.rpt -verbose 1
-antenna_rounds $block $build/reports/closure_antenna closure_diode detail_view $build/reports/closure_drc.rpt
-mend_open_nets $block $build/closure_mend detail_view $build/reports/closure_drc.rpt
-set_thread_count $threads
-check_antennas -report_file $build/reports/closure_antenna.rpt
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement
-global_connect
-timing_view
+reroute_changed $block $before $guides closure
 foreach net $emptied {
   odb::dbNet_destroy $net
 }
@@ -218,17 +192,4 @@ foreach net $emptied {
 write_db $build/closure.odb
 
 # reports on the same extraction as sign-off's
-extract_corners $build/closure
-dict for {corner files} $corner_libraries {
-  read_spef -name $corner $build/closure_$corner.spef
-}
-check_routed_nets $block $build/reports/closure_annotation.rpt
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts "closure, $scene: setup wns [format %.3f [sta::worst_slack -max -scene $scene]]\
-    hold wns [format %.3f [sta::worst_slack -min -scene $scene]]"
-  report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded \
-    > $build/reports/closure_setup_$scene.rpt
-  report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded \
-    > $build/reports/closure_hold_$scene.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/closure_electrical.rpt
+routed_reports $block closure

@@ -96,46 +96,9 @@ detailed_placement
 check_placement
 
 # reroute what changed
-set changed [destroy_changed_wires $block $before]
-puts "eco: [llength $changed] nets to route again"
-routing_view
-end_incremental_route $build/reports/eco_congestion.rpt
-detail_view
-puts "eco: own guides back on [restore_guides $block $guides] nets"
-
-set threads [thread_count]
-set_thread_count $::env(DETAILED_ROUTE_THREADS)
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-
-# antennas, in up to two rounds of diodes and incremental routes
-antenna_rounds $block $build/reports/eco_antenna eco_diode detail_view $build/reports/eco_drc.rpt
-mend_open_nets $block $build/eco_mend detail_view $build/reports/eco_drc.rpt
-set_thread_count $threads
-check_antennas -report_file $build/reports/eco_antenna.rpt
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement
-global_connect
-timing_view
+reroute_changed $block $before $guides eco
 
 write_db $build/eco.odb
 
 # reports after the repair, on the same extraction as sign-off's
-extract_corners $build/eco
-dict for {corner files} $corner_libraries {
-  read_spef -name $corner $build/eco_$corner.spef
-}
-check_routed_nets $block $build/reports/eco_annotation.rpt
-report_worst_slack -max > $build/reports/eco_slack.rpt
-report_tns -max >> $build/reports/eco_slack.rpt
-report_worst_slack -min >> $build/reports/eco_slack.rpt
-report_tns -min >> $build/reports/eco_slack.rpt
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts "eco, $scene: setup wns [format %.3f [sta::worst_slack -max -scene $scene]]\
-    hold wns [format %.3f [sta::worst_slack -min -scene $scene]]"
-  report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded \
-    > $build/reports/eco_setup_$scene.rpt
-  report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded \
-    > $build/reports/eco_hold_$scene.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.rpt
+routed_reports $block eco

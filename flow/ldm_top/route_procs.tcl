@@ -142,3 +142,48 @@ proc mend_open_nets {block prefix view drc_report} {
   }
   error "nets still open after three rounds of rerouting, listed in ${prefix}_3.rpt"
 }
+
+# reroute of the changed nets, with antenna rounds and open-net rounds, up to the filled layout
+proc reroute_changed {block before guides name} {
+  set changed [destroy_changed_wires $block $before]
+  puts "$name: [llength $changed] nets to route again"
+  routing_view
+  end_incremental_route $::build/reports/${name}_congestion.rpt
+  detail_view
+  puts "$name: own guides back on [restore_guides $block $guides] nets"
+
+  set threads [thread_count]
+  set_thread_count $::env(DETAILED_ROUTE_THREADS)
+  detailed_route -output_drc $::build/reports/${name}_drc.rpt -verbose 1
+  antenna_rounds $block $::build/reports/${name}_antenna ${name}_diode detail_view $::build/reports/${name}_drc.rpt
+  mend_open_nets $block $::build/${name}_mend detail_view $::build/reports/${name}_drc.rpt
+  set_thread_count $threads
+  check_antennas -report_file $::build/reports/${name}_antenna.rpt
+
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement
+  global_connect
+  timing_view
+}
+
+# timing and electrical reports on the same extraction as sign-off's
+proc routed_reports {block name} {
+  extract_corners $::build/$name
+  dict for {corner files} $::corner_libraries {
+    read_spef -name $corner $::build/${name}_$corner.spef
+  }
+  check_routed_nets $block $::build/reports/${name}_annotation.rpt
+  report_worst_slack -max > $::build/reports/${name}_slack.rpt
+  report_tns -max >> $::build/reports/${name}_slack.rpt
+  report_worst_slack -min >> $::build/reports/${name}_slack.rpt
+  report_tns -min >> $::build/reports/${name}_slack.rpt
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    puts "$name, $scene: setup wns [format %.3f [sta::worst_slack -max -scene $scene]]\
+      hold wns [format %.3f [sta::worst_slack -min -scene $scene]]"
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded \
+      > $::build/reports/${name}_setup_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded \
+      > $::build/reports/${name}_hold_$scene.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/reports/${name}_electrical.rpt
+}
