@@ -26,15 +26,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # routing view
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set clock_nets [sta::find_all_clk_nets]
-set rule_nets [lmap net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} continue
-  set net
-}]
+routed_repair_setup $block
 set before [snapshot_nets $block]
 set guides [save_guides $block]
 

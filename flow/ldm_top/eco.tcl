@@ -18,15 +18,7 @@ report_worst_slack -min >> $build/reports/eco_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/eco_before.rpt
 
 # routing layers and the global route's view of the clock nets, as in the routing stage
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set clock_nets [sta::find_all_clk_nets]
-set rule_nets [lmap net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} continue
-  set net
-}]
+routed_repair_setup $block
 # guides kept for untouched nets
 set before [snapshot_nets $block]
 set guides [save_guides $block]

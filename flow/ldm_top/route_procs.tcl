@@ -187,3 +187,16 @@ proc routed_reports {block name} {
   }
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/reports/${name}_electrical.rpt
 }
+
+# routing layers and the clock nets' views, as in the routing stage, for a repair of a routed database
+proc routed_repair_setup {block} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
+  foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set ::clock_nets [sta::find_all_clk_nets]
+  set ::rule_nets [lmap net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    set net
+  }]
+}
