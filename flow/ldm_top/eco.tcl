@@ -18,34 +18,22 @@ report_worst_slack -min >> $build/reports/eco_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/eco_before.rpt
 
 # routing layers and the global route's view of the clock nets, as in the routing stage
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
-foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set clock_nets [sta::find_all_clk_nets]
-set rule_nets [lmap net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} continue
-  set net
-}]
-# Only the nets that the repair touches are routed again, and the others keep their guides.
+routed_repair_setup $block
+# guides kept for untouched nets
 set before [snapshot_nets $block]
 set guides [save_guides $block]
 routing_view
 global_route -start_incremental
 timing_view
 
-# top's sinks against the partitions on extracted parasitics
-# Branches of the top's own tree that come earlier than the partitions' mean sink are padded as at the
-# tree stage, in one pass.
+# top sinks against the partitions
 source flow/clock_procs.tcl
 set channels [instances_of ldm_channel]
 set model_mean [dict get [read_latency_model slow] mean]
 
 # root segment on extracted parasitics
-# The tree stage sized the shared root segment on estimates and the lags of an earlier run. Root
-# buffers come out of it or go into it, one buffer delay at a time, until the partitions' mean
-# insertion lies within half a buffer of CLOCK_INSERTION_NS. Every sink shares the segment, so the
-# change moves the whole block alike and leaves the skew as it is.
+# Root buffers are removed or added until the partitions' mean insertion is within half a buffer of
+# CLOCK_INSERTION_NS. Every sink shares the segment, so the skew does not change.
 set root_chain [lsort -dictionary [lmap inst [$block getInsts] {
   if {![string match clock_root_buffer_* [$inst getName]]} continue
   $inst getName
@@ -76,16 +64,14 @@ pad_early_branches $top_paths $target sg13g2_buf_2 0.12
 puts [format "eco: %d clock buffers ahead of early branches, target %.3f ns at slow" [llength $pads] $target]
 
 # repair
-# The parasitics are extracted as sign-off extracts them, so the margins are small. Setup is repaired
-# in mode func with scan_en at 0, as sign-off times it, and hold in both modes and at both corners.
+# Setup is repaired in mode func with scan_en at 0, as sign-off times it, and hold in both modes.
 remove_fillers
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # removal at the asynchronous reset pins
-# Hold repair leaves removal checks alone, and run T5 missed removal by 0.040 ns from core_rst_n. A
-# delay cell goes in at each reset pin that misses, for up to three rounds.
+# Hold repair ignores removal checks, so a delay cell goes in at each reset pin that misses (run T5).
 for {set round 1} {$round <= 3} {incr round} {
   set misses [find_timing_paths -path_delay min -path_group asynchronous -group_path_count 1000 \
     -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)]
@@ -102,46 +88,9 @@ detailed_placement
 check_placement
 
 # reroute what changed
-set changed [destroy_changed_wires $block $before]
-puts "eco: [llength $changed] nets to route again"
-routing_view
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
-detail_view
-puts "eco: own guides back on [restore_guides $block $guides] nets"
-
-set threads [thread_count]
-set_thread_count $::env(DETAILED_ROUTE_THREADS)
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-
-# antennas, in up to two rounds of diodes and incremental routes
-antenna_rounds $block $build/reports/eco_antenna eco_diode detail_view $build/reports/eco_drc.rpt
-mend_open_nets $block $build/eco_mend detail_view $build/reports/eco_drc.rpt
-set_thread_count $threads
-check_antennas -report_file $build/reports/eco_antenna.rpt
-
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement
-global_connect
-timing_view
+reroute_changed $block $before $guides eco
 
 write_db $build/eco.odb
 
 # reports after the repair, on the same extraction as sign-off's
-extract_corners $build/eco
-dict for {corner files} $corner_libraries {
-  read_spef -name $corner $build/eco_$corner.spef
-}
-check_routed_nets $block $build/reports/eco_annotation.rpt
-report_worst_slack -max > $build/reports/eco_slack.rpt
-report_tns -max >> $build/reports/eco_slack.rpt
-report_worst_slack -min >> $build/reports/eco_slack.rpt
-report_tns -min >> $build/reports/eco_slack.rpt
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts "eco, $scene: setup wns [format %.3f [sta::worst_slack -max -scene $scene]]\
-    hold wns [format %.3f [sta::worst_slack -min -scene $scene]]"
-  report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded \
-    > $build/reports/eco_setup_$scene.rpt
-  report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded \
-    > $build/reports/eco_hold_$scene.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.rpt
+routed_reports $block eco

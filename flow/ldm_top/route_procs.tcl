@@ -1,8 +1,7 @@
 # guides of the nets that keep their wires
-# A global route gives new guides also to nets that it has no reason to route again, and the detailed
-# router then cut h-tree and spine nets whose wires lay outside them: 16 nets in the ECO of run T5,
-# and 14 in that of run T6, whose global route was incremental. Every net that keeps its wire gets its
-# own guides back before the detailed route.
+# Every net that keeps its wire gets its own guides back before detailed routing. A global route also
+# gives new guides to unchanged nets, and the detailed router then cut h-tree and spine nets whose
+# wires lay outside them (runs T5 and T6).
 proc save_guides {block} {
   set saved [dict create]
   foreach net [$block getNets] {
@@ -34,19 +33,30 @@ proc restore_guides {block saved} {
   return $restored
 }
 
-# The detailed router of the ECO takes the h-tree and spine without their non-default rule. With the
-# rule on, it rewired 14 of those nets that the ECO had not changed, and left them open (run T6),
-# although their guides were their own.
+# The ECO's detailed route sees the h-tree and spine without their non-default rule, because with the
+# rule it rewired unchanged nets and left them open (run T6).
 proc detail_view {} {
   foreach net $::clock_nets {
     $net setSigType CLOCK
   }
 }
 
+# incremental route end
+# The router keeps the report name only as a pointer to a string that is freed after the command, so
+# its congestion report can come out under a garbled name in the working folder. Such a file is moved
+# to the name that was asked for.
+proc end_incremental_route {report} {
+  set before [glob -nocomplain -tails -directory [pwd] *]
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  foreach name [glob -nocomplain -tails -directory [pwd] *] {
+    if {$name ni $before && ![regexp {^[[:print:]]+$} $name]} {
+      file rename -force -- [file join [pwd] $name] $report
+    }
+  }
+}
+
 # antenna rounds after detailed routing
-# Up to two rounds of diodes, each followed by an incremental route of the nets that took one, with
-# every other net on its own guides. view names the proc that sets the clock nets up for the detailed
-# router.
+# view names the proc that prepares the clock nets for the detailed router.
 proc antenna_rounds {block report_prefix diode_prefix view drc_report} {
   for {set round 1} {$round <= 2 && [check_antennas -report_file ${report_prefix}_$round.rpt]} {incr round} {
     set guides [save_guides $block]
@@ -60,9 +70,7 @@ proc antenna_rounds {block report_prefix diode_prefix view drc_report} {
       }
     }
     puts "antenna round $round, diodes on [llength $diode_nets] nets"
-    # Without a report file of its own, the incremental route wrote its congestion report under a
-    # garbled name in the working folder.
-    global_route -end_incremental -allow_congestion -congestion_report_file ${report_prefix}_congestion_$round.rpt
+    end_incremental_route ${report_prefix}_congestion_$round.rpt
     $view
     restore_guides $block $guides
     detailed_route -output_drc $drc_report -verbose 1
@@ -70,11 +78,8 @@ proc antenna_rounds {block report_prefix diode_prefix view drc_report} {
 }
 
 # open nets after the ECO's detailed routes
-# Even with their own guides and without their rule, the detailed router rewired three h-tree nets
-# that the ECO had not changed and left them open (run T6). Each round writes the database and
-# extracts it in a session of its own, since extraction drops the router's patches, and every net
-# that is found open then loses its wires and is routed again. The stage stops if any is left after
-# three rounds.
+# The detailed router can still leave unchanged h-tree nets open (run T6). Each round extracts the
+# written database in a separate session, because extraction drops the router's patches.
 proc open_net_names {report} {
   set file [open $report]
   set text [read $file]
@@ -130,10 +135,68 @@ proc mend_open_nets {block prefix view drc_report} {
         odb::dbWire_destroy $wire
       }
     }
-    global_route -end_incremental -allow_congestion -congestion_report_file ${prefix}_congestion_$round.rpt
+    end_incremental_route ${prefix}_congestion_$round.rpt
     $view
     restore_guides $block $guides
     detailed_route -output_drc $drc_report -verbose 1
   }
   error "nets still open after three rounds of rerouting, listed in ${prefix}_3.rpt"
+}
+
+# reroute of the changed nets, with antenna rounds and open-net rounds, up to the filled layout
+proc reroute_changed {block before guides name} {
+  set changed [destroy_changed_wires $block $before]
+  puts "$name: [llength $changed] nets to route again"
+  routing_view
+  end_incremental_route $::build/reports/${name}_congestion.rpt
+  detail_view
+  puts "$name: own guides back on [restore_guides $block $guides] nets"
+
+  set threads [thread_count]
+  set_thread_count $::env(DETAILED_ROUTE_THREADS)
+  detailed_route -output_drc $::build/reports/${name}_drc.rpt -verbose 1
+  antenna_rounds $block $::build/reports/${name}_antenna ${name}_diode detail_view $::build/reports/${name}_drc.rpt
+  mend_open_nets $block $::build/${name}_mend detail_view $::build/reports/${name}_drc.rpt
+  set_thread_count $threads
+  check_antennas -report_file $::build/reports/${name}_antenna.rpt
+
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  check_placement
+  global_connect
+  timing_view
+}
+
+# timing and electrical reports on the same extraction as sign-off's
+proc routed_reports {block name} {
+  extract_corners $::build/$name
+  dict for {corner files} $::corner_libraries {
+    read_spef -name $corner $::build/${name}_$corner.spef
+  }
+  check_routed_nets $block $::build/reports/${name}_annotation.rpt
+  report_worst_slack -max > $::build/reports/${name}_slack.rpt
+  report_tns -max >> $::build/reports/${name}_slack.rpt
+  report_worst_slack -min >> $::build/reports/${name}_slack.rpt
+  report_tns -min >> $::build/reports/${name}_slack.rpt
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    puts "$name, $scene: setup wns [format %.3f [sta::worst_slack -max -scene $scene]]\
+      hold wns [format %.3f [sta::worst_slack -min -scene $scene]]"
+    report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded \
+      > $::build/reports/${name}_setup_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded \
+      > $::build/reports/${name}_hold_$scene.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/reports/${name}_electrical.rpt
+}
+
+# routing layers and the clock nets' views, as in the routing stage, for a repair of a routed database
+proc routed_repair_setup {block} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
+  foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set ::clock_nets [sta::find_all_clk_nets]
+  set ::rule_nets [lmap net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    set net
+  }]
 }
