@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was checked before design work by working concrete cases through it. Each row gives a case that failed on the plan, its severity, the change that followed and the test or run that covers it. Rows 1 to 11 come from the first check of the plan, rows 12 to 15 from a second one, row 16 from the first runs of the top bench, rows 17 to 22 from a check of the top's strip, clock targets and routed ECO after runs T3 and T4, rows 23 to 25 from a check of the read wait state of the AHB slave, the bridge pipeline, the scan order and the south port windows, all changed after RTL freeze, and row 26 from a check of the top's floorplan with the reorder SRAMs in two pairs, also changed after RTL freeze. The fixes of rows 12 to 15 are specified in Interface and behaviour.
+The plan was checked before design work by working concrete cases through it. Each row gives a case that failed on the plan, its severity, the change that followed and the test or run that covers it. Rows 1 to 11 come from the first check of the plan and rows 12 to 15 from a second one. Row 16 comes from the first runs of the top bench, and rows 17 to 22 from a check of the strip, the clock targets and the routed ECO of the top after runs T3 and T4. Rows 23 to 25 come from a check of the read wait state of the AHB slave, the bridge pipeline, the scan order and the south port windows, all of which changed after RTL freeze. Row 26 comes from a check of the floorplan of the top with the reorder SRAMs in two pairs, which also changed after RTL freeze. The fixes of rows 12 to 15 are specified in Interface and behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ The plan was checked before design work by working concrete cases through it. Ea
      - Whole-cell beats remove the wait. The budget is 14 cycles on 4 units and 18 on 2.
      - ``enh_latency_cycles`` in the partition bench's latency run
    * - 3
-     - Both reorder slots held codewords of channels 0 and 1 while the decoder, unable to return channel 2 with ``dec_ready`` low, stopped taking LLRs. Channel 0's core packer filled, a core cell in the shared engine could not leave, enhanced work stopped and the slots were not freed.
+     - Both reorder slots held codewords of channels 0 and 1 while the decoder, unable to return channel 2 with ``dec_ready`` low, stopped taking LLRs. The core packer of channel 0 filled, a core cell in the shared engine could not leave, enhanced work stopped and the slots were not freed.
      - serious
      - A layer's cell is issued only when its packer has room. The decoder must take LLRs without waiting on ``dec_ready``, as the integration notes state.
      - the stall runs of both benches, with LLR readies and ``dec_valid`` held low for long stretches
@@ -53,17 +53,17 @@ The plan was checked before design work by working concrete cases through it. Ea
      - Mean insertion is 4.6 ns at slow (4.83 ns with late derate), and the neighbours are taken to match within 0.3 ns, as the integration notes state.
      - the flat insertion and skew script, and the port budgets in the sign-off timing
    * - 9
-     - The plan quoted the address hold of the 2048x64 macro (0.85 ns at slow). The kit's Liberty gives 1.05 / 0.41 ns on ``A_DIN`` and ``A_BM``, and 0.91 / 0.36 ns on the 256x32, which leaves about 1.0 ns to add on each data pin at slow.
+     - The plan quoted the address hold of the 2048x64 macro (0.85 ns at slow). The Liberty of the PDK gives 1.05 / 0.41 ns on ``A_DIN`` and ``A_BM``, and 0.91 / 0.36 ns on the 256x32, which leaves about 1.0 ns to add on each data pin at slow.
      - moderate
      - The figures are corrected, and about two delay cells per data pin are planned at the pin edge, about 2% of the partition's cell area.
      - the hold buffer script (limit 10%) and hold at both corners in sign-off
    * - 10
-     - At 21 um2 a cell, the top's 11,000 cells fill 33% of a 150 um strip, and 54% would need a strip of 103 um, lower than the 118.78 um macros.
+     - At 21 um2 a cell, the 11,000 cells of the top fill 33% of a 150 um strip, and 54% would need a strip of 103 um, lower than the 118.78 um macros.
      - moderate
      - The top is register-heavy (about 6,900 flops), and the strip is sized from its measured area at 54%, about 175 um, with the macro row (about 130 um) as its floor. A binding floor is a listed miss.
      - the utilization script at the first synthesis and on each placed top, and the floorplan check in CI
    * - 11
-     - The partition's units summed to 15,450 cells at 4 units, and issuing whole cells takes ``ceil(16/u) + ceil(4/u)`` cycles (8 on 3 units, 5 on 5) instead of the stated ``ceil(20/u)``.
+     - The units of the partition summed to 15,450 cells at 4 units, and issuing whole cells takes ``ceil(16/u) + ceil(4/u)`` cycles (8 on 3 units, 5 on 5) instead of the stated ``ceil(20/u)``.
      - moderate
      - The estimates are re-based to 17,000 cells at 4 units (two banks, a larger enhanced demapper), and the engine issues distance slots so that ``ceil(20/u)`` holds.
      - the cell count of the first synthesis, and ``cell_cycles`` in the workload runs
@@ -103,14 +103,14 @@ The plan was checked before design work by working concrete cases through it. Ea
      - The strip is sized for 43% finished, with 28% for the tree, the repair and the hold buffers (run T3 grew 27%). The strip height is unchanged at 325.08 um.
      - ``make final-checks`` and the floorplan check in CI
    * - 19
-     - The tree stage aimed the means only. Its estimate put the top's latest sinks 0.43 ns after the top's mean at slow and 0.74 ns at fast, which with the routed lags gives 5.14 ns of insertion and 0.98 ns of derated skew. The late sinks hung on a leaf at the strip's centre that drove a clock gate 2.5 mm away.
+     - The tree stage aimed the means only. Its estimate put the latest sinks of the top 0.43 ns after the mean of the top at slow and 0.74 ns at fast, which with the routed lags gives 5.14 ns of insertion and 0.98 ns of derated skew. The late sinks hung on a leaf at the centre of the strip that drove a clock gate 2.5 mm away.
      - serious
-     - Clock gates move to their registers, and the top's sinks are split into eight bins along the strip, each built by the tree builder from its own tap on a balanced binary spine. The top's sinks then spread over 0.22 ns at slow in the estimate.
+     - Clock gates move to their registers, and the top's sinks are split into eight bins along the strip, each built by the tree builder from a separate tap on a balanced binary spine. The sinks of the top then spread over 0.22 ns at slow in the estimate.
      - the tree stage's insertion report and ``make flat-timing`` (insertion and skew table at both corners)
    * - 20
      - The lags of run T3 (0.37 ns to the partition pins, 0.21 ns to the top's sinks) came from another placement and another tree. An error of 0.12 ns in the pin lag alone adds 0.12 ns to the spread.
      - moderate
-     - The ECO measures the routed tree and pads the top's early branches to the partitions' mean. The root segment is not corrected after routing, which stays open.
+     - The ECO measures the routed tree and pads the early branches of the top to the mean of the partitions. The root segment is not corrected after routing, which stays open.
      - ``make flat-timing``
    * - 21
      - Padding is balanced at the slow corner, where a buffer counts 0.12 ns, and gives about 0.043 ns at fast, while the partition's insertion scales by 0.45. Each pad leaves its sink about 0.011 ns earlier at fast, and run T3's worst hold path read -0.006 ns in the flow against -0.082 ns flat.
@@ -123,22 +123,22 @@ The plan was checked before design work by working concrete cases through it. Ea
      - The functional hold repair covers the paths that both modes share. A repair in mode ``shift`` is not done and is listed as open.
      - ``make flat-timing`` and sign-off in mode ``shift``
    * - 23
-     - With the top's segment last in chains 0 to 7, ``scan_out[0]`` to ``scan_out[7]`` are driven by the top's own lockup latches and no longer through ``u_channel*/scan_out``, whose false path was their only cut in mode ``func``. The latch launches on the falling edge even with ``scan_en`` held at 0, so the 4.6 ns output delay leaves 5.787 - 4.6 - 0.347 = 0.84 ns for the latch, its wire and the late derate on the launch clock. The latch takes about 0.5 ns at slow and the derate 0.23 ns. A global placement of run T5's netlist with the changed port and stitching scripts, without timing-driven placement or repair, put the latches 0.23 to 4.0 mm from their ports. With ideal clocks seven of the eight ports failed setup by 0.14 to 5.37 ns, and the eighth kept 0.08 ns before the derate.
+     - With the top's segment last in chains 0 to 7, ``scan_out[0]`` to ``scan_out[7]`` are driven by the lockup latches of the top and no longer through ``u_channel*/scan_out``, whose false path was their only cut in mode ``func``. The latch launches on the falling edge even with ``scan_en`` held at 0, so the 4.6 ns output delay leaves 5.787 - 4.6 - 0.347 = 0.84 ns for the latch, its wire and the late derate on the launch clock. The latch takes about 0.5 ns at slow and the derate 0.23 ns. A global placement of run T5's netlist with the changed port and stitching scripts, without timing-driven placement or repair, put the latches 0.23 to 4.0 mm from their ports. With ideal clocks seven of the eight ports failed setup by 0.14 to 5.37 ns, and the eighth kept 0.08 ns before the derate.
      - moderate
      - Mode ``func`` cuts every ``scan_out`` port with the partition's written reason, because ``scan_en`` gates each chain's end and the top bench holds ``scan_out`` low in every functional run. The comment on the cut through ``u_channel*/scan_out`` is corrected, since those pins now drive the top's first flops.
      - sign-off timing in mode ``func`` at the slow corner, and the top bench's check of ``scan_out`` on RTL and netlists
    * - 24
-     - In mode ``shift`` the hop from the top's last latch to its port has 20 - 16 - 1.2 = 2.8 ns before the derate, while the hop from the partition's latch into the top's first flop has about 20 ns. The stitcher places the latch at the chain's last flop, and a chain can end on the far side of its slab. All terminals of chains 0 to 7 lie near x = 6,015 um under ``u_channel3``, and in the placement of row 23 the cut across x gave each chain a slab of its own. Chains 1, 5 and 7 ended 3.5 to 4.0 mm from their ports, which failed setup in mode ``shift`` by 2.69 to 3.41 ns with ideal clocks. The hop into the top's first flop kept 11.2 to 12.5 ns of setup slack on the same chains.
+     - In mode ``shift`` the hop from the top's last latch to its port has 20 - 16 - 1.2 = 2.8 ns before the derate, while the hop from the partition's latch into the top's first flop has about 20 ns. The stitcher places the latch at the chain's last flop, and a chain can end on the far side of its slab. All terminals of chains 0 to 7 lie near x = 6,015 um under ``u_channel3``, and in the placement of row 23 the cut across x gave each chain a separate slab. Chains 1, 5 and 7 ended 3.5 to 4.0 mm from their ports, which failed setup in mode ``shift`` by 2.69 to 3.41 ns with ideal clocks. The hop into the top's first flop kept 11.2 to 12.5 ns of setup slack on the same chains.
      - serious
      - For a chain that passes the partitions, the stitcher places the lockup latch and its AND at the ``scan_out`` port, so that the long wire falls between the last flop and the latch, on a path of a whole shift cycle, and the latch drives only the short wire to the port.
      - sign-off timing in mode ``shift`` at the slow corner
    * - 25
      - The specification calls the bridge's capture register the only one that samples the ``hclk`` domain. The reorder also loads the entry word of each of its eight group order rings from ``staging_order`` through a mux on ``order_index``, and each bank's ``core_mod`` bit straight from the staging modes word, on every ``order_write`` of words 0 to 8. A crossing test written from that sentence would leave out these 248 flops.
      - minor
-     - The sentence names the reorder's rings and ``core_mod`` bits as the other readers of the staging registers. The staging constraint and the crossing rule already start at every staging flop, so timing and sign-off are unchanged.
+     - The sentence names the rings of the reorder and ``core_mod`` bits as the other readers of the staging registers. The staging constraint and the crossing rule already start at every staging flop, so timing and sign-off are unchanged.
      - the crossing check on the final netlist
    * - 26
      - The pairs were chosen from run T8's first global routes after placement. There the row held the decoder, LLR and AHB ports in 400 um windows beside it and overflowed by 37,896 at 43%, while the pairs overflowed by 581 with 800 um windows and by 319 with every port free. The flow as changed keeps windows for the two LLR outputs alone. With that setting the routing stage of run T7 overflowed by 2,396 at its first global route and kept 1,650 after the router's iterations (``GRT-0115``, between x = 4,000 and 5,250 um by the right pair), and with every port free it overflowed by 3,386, so no placement of the pairs reached detailed routing. The row with its south ports free, which run T5 routed (560 before the router's iterations, 0 after, strip at 42%), was not built again on commit 5e4903b and partition P11. Run T5 had the RTL before that commit (0.68 against 0.704 mm2 of synthesized cells) and partition P10. The specification gives 37,896 against 581 as the reason for the pairs, although that compares the row in windows with the pairs.
      - serious
      - The row must be built with its south ports free, and with the LLR outputs alone in windows, on commit 5e4903b and partition P11 through the routing stage's global route and the router's iterations, and the arrangement with the lower overflow is kept. The specification is to give that comparison with the port setting of each figure.
-     - the routing stage of the top, which stops above ``ROUTE_OVERFLOW_LIMIT`` or on ``GRT-0115``, with ``SRAM_ARRANGEMENT`` at row and at pairs: the row with free ports overflowed by 119,449 at its first global route and the pairs with the LLR windows by 2,396 (run T7), so the pairs stay, and neither reached detailed routing. The pairs 900 um apart about the centre overflowed by 508 and by 0 after the router's iterations, and reached detailed routing (run T11)
+     - the routing stage of the top, which stops above ``ROUTE_OVERFLOW_LIMIT`` or on ``GRT-0115``, with ``SRAM_ARRANGEMENT`` at row and at pairs. The row with free ports overflowed by 119,449 at its first global route and the pairs with the LLR windows by 2,396 (run T7), so the pairs stay, and neither reached detailed routing. The pairs 900 um apart about the centre overflowed by 508 and by 0 after the router's iterations, and reached detailed routing (run T11)

@@ -1,7 +1,7 @@
 Interface and behaviour
 =======================
 
-This document specifies what is seen at the ports and registers of ``ldm_top`` and of its partition ``ldm_channel``. It is the reference for the testbenches and the bit-true model in ``model/``. Every number that verification needs is given here once.
+This document specifies what is seen at the ports and registers of ``ldm_top`` and of its partition ``ldm_channel``. It is the reference for the testbenches and the bit-true model in ``model/``. Each number that verification needs is given here once.
 
 Both levels run on ``core_clk`` (86.4 MHz). The AHB-Lite slave and its staging registers run on ``hclk`` (50 MHz), asynchronous to ``core_clk``. All interfaces are valid/ready unless noted. A transfer takes place on a rising ``core_clk`` edge at which both valid and ready are high. A valid, once raised, is held with its data until the transfer.
 
@@ -86,7 +86,7 @@ The enhanced layer demaps (I', Q', CSI) in the enhanced constellation of the sam
 LLR beats
 ---------
 
-A beat is 48 bits, eight 6-bit lanes, lane ``l`` at bits ``6l+5:6l``. A beat carries whole cells only: four QPSK cells, two 16-NUC cells or one 64-NUC cell. Cell ``c`` of a beat (in arrival order) takes lanes ``c m`` to ``c m + m - 1``, with its bit ``j`` in lane ``c m + j``. The last beat of a block leaves with the block's last cell, and its unused lanes are zero. Lanes 6 and 7 of a 64-NUC beat are zero.
+A beat is 48 bits wide and holds eight 6-bit lanes, with lane ``l`` at bits ``6l+5:6l``. A beat carries whole cells only: four QPSK cells, two 16-NUC cells or one 64-NUC cell. Cell ``c`` of a beat (in arrival order) takes lanes ``c m`` to ``c m + m - 1``, with its bit ``j`` in lane ``c m + j``. The last beat of a block leaves with the block's last cell, and its unused lanes are zero. Lanes 6 and 7 of a 64-NUC beat are zero.
 
 A core block is 8,100 QPSK cells or 4,050 16-NUC cells, which is 2,025 beats in either case. An enhanced block has the same cells as its core block, so it is 1,013 beats (QPSK over 16-NUC, the last beat holding two cells), 2,025, 4,050 or 8,100 beats.
 
@@ -96,7 +96,7 @@ Partition ``ldm_channel``
 Ports
 ~~~~~
 
-Every input is registered at the pin, and every output comes from a register.
+All inputs are registered at the pin, and all outputs come from registers.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +150,7 @@ Every input is registered at the pin, and every output comes from a register.
      - 1, 8, 8
      - scan, with ``scan_en`` also the clock gates' test enable. ``scan_out`` is driven once the chains are stitched
 
-The ready inputs of the LLR ports (``core_llr_ready`` and ``enh_llr_ready``) drive only the pop of a two-beat output buffer at each port, whose head register drives the port's other outputs. No other logic sees them, and the packer behind the buffer sees only whether the buffer has room.
+The ready inputs of the LLR ports (``core_llr_ready`` and ``enh_llr_ready``) drive only the pop of a two-beat output buffer at each port. The head register of that buffer drives the other outputs of the port. No other logic sees them, and the packer behind the buffer sees only whether the buffer has room.
 
 Configuration banks
 ~~~~~~~~~~~~~~~~~~~
@@ -194,7 +194,7 @@ Cell input
 Cell buffer
 ~~~~~~~~~~~
 
-Each cell is written to a ring of 16,384 cells in four 2048x64 SRAMs, two cells to a 64-bit word (cell ``2w`` in bits 29:0 and cell ``2w+1`` in bits 61:32, each as I, Q and CSI of the cell word). The ring holds two QPSK blocks or four 16-NUC blocks. A cell's place is freed when its tuple has been taken. A write and a read that meet on one SRAM in the same cycle are ordered write first, and the read is retried in the next cycle.
+Each cell is written to a ring of 16,384 cells in four 2048x64 SRAMs, two cells to a 64-bit word (cell ``2w`` in bits 29:0 and cell ``2w+1`` in bits 61:32, each as I, Q and CSI of the cell word). The ring holds two QPSK blocks or four 16-NUC blocks. The place of a cell is freed when its tuple has been taken. A write and a read that meet on one SRAM in the same cycle are ordered write first, and the read is retried in the next cycle.
 
 Core path
 ~~~~~~~~~
@@ -209,12 +209,12 @@ The top sends one tuple for each cell of a block, in cell order and in the order
 Engine arbitration
 ~~~~~~~~~~~~~~~~~~
 
-Both layers share one distance engine of ``DISTANCE_UNITS`` units, which issues distance slots, so that a cycle can carry the last slots of one cell and the first of the next. A layer's cell is issued only when that layer's packer has room for its LLRs, so a stalled output port never holds the engine for the other layer. When cells of both layers wait and both have room, the engine alternates one cell of each. With no core cell waiting, enhanced cells issue back to back. Core cells issue at most one every two cycles (QPSK) or four cycles (16-NUC), because the core demapper weights one LLR a cycle.
+Both layers share one distance engine of ``DISTANCE_UNITS`` units, which issues distance slots, so that a cycle can carry the last slots of one cell and the first of the next. A cell of one layer is issued only when the packer of that layer has room for its LLRs, so a stalled output port does not hold the engine for the other layer. When cells of both layers wait and both have room, the engine alternates one cell of each. With no core cell waiting, enhanced cells issue back to back. Core cells issue at most one every two cycles (QPSK) or four cycles (16-NUC), because the core demapper weights one LLR a cycle.
 
 Timing figures
 ~~~~~~~~~~~~~~
 
-Both layers of a cell take ``ceil(20 / DISTANCE_UNITS)`` engine cycles at most. The enhanced latency is counted from the rising edge at which the top's tuple register is loaded, which is one cycle before the partition's tuple register, to the edge at which the beat holding the cell's last enhanced LLR leaves the partition, which is the edge that loads it into the output register and raises ``enh_llr_valid``, with ready held high and no other work in the partition. It is at most 18 cycles.
+Both layers of a cell take ``ceil(20 / DISTANCE_UNITS)`` engine cycles at most. The enhanced latency is counted from the rising edge at which the tuple register of the top is loaded, one cycle before the tuple register of the partition. It ends at the edge at which the beat holding the last enhanced LLR of the cell leaves the partition, which is the edge that loads the beat into the output register and raises ``enh_llr_valid``. It is counted with ready held high and no other work in the partition, and it is at most 18 cycles.
 
 Top ``ldm_top``
 ---------------
@@ -265,9 +265,9 @@ Ports
 Decoder interface
 ~~~~~~~~~~~~~~~~~
 
-The decoder must take core and enhanced LLR beats without waiting on ``dec_ready``. Each channel's codewords return in the order in which their LLRs left. A codeword is 16,200 bits in 254 consecutive beats of one tag. Beat ``i`` carries decoder bits ``64i`` to ``64i+63`` in ``dec_data`` bits 0 to 63, and the last beat carries 8 bits in bits 7:0 (the rest are ignored).
+The decoder must take core and enhanced LLR beats without waiting on ``dec_ready``. The codewords of each channel return in the order in which their LLRs left. A codeword is 16,200 bits in 254 consecutive beats of one tag. Beat ``i`` carries decoder bits ``64i`` to ``64i+63`` in ``dec_data`` bits 0 to 63, and the last beat carries 8 bits in bits 7:0 (the rest are ignored).
 
-The decoder returns the bits in its own order: the codeword's 45 groups of 360 bits, the information groups in order and then the parity groups in quasi-cyclic order. The group order table of the block's bank gives, for each decoder group ``g`` (0 to 44), its place ``P(g)`` in the transmitted stream. Decoder bit ``360 g + i`` is bit ``v_n`` of the transmitted stream, with ``n = 360 P(g) + i``. The block interleaver has ``C`` columns of ``R`` rows (``C`` = 2 and ``R`` = 8,100 for a QPSK core, 4 and 4,050 for 16-NUC), and cell ``r`` of the block carries core bit ``b_j = v_(jR + r)``. The table must be a permutation.
+The decoder returns the 45 groups of 360 bits of a codeword in decoder order, with the information groups in order and then the parity groups in quasi-cyclic order. The group order table of the block's bank gives, for each decoder group ``g`` (0 to 44), its place ``P(g)`` in the transmitted stream. Decoder bit ``360 g + i`` is bit ``v_n`` of the transmitted stream, with ``n = 360 P(g) + i``. The block interleaver has ``C`` columns of ``R`` rows (``C`` = 2 and ``R`` = 8,100 for a QPSK core, 4 and 4,050 for 16-NUC). Cell ``r`` of the block carries core bit ``b_j = v_(jR + r)``. The table must be a permutation.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
@@ -284,7 +284,7 @@ Each layer has a merge with a two-beat skid buffer for each channel. The merge g
 Registers
 ~~~~~~~~~
 
-The AHB-Lite slave answers 32-bit accesses (``hsize`` = 2) at word addresses with OKAY. A write completes with zero wait states. A read takes exactly one wait state: ``hreadyout`` is low in the first cycle of its data phase and high in the second, in which ``hrdata`` holds the read value. Any other size gets an ERROR response of two cycles, the first with ``hreadyout`` low, and a read that gets ERROR has no further wait state. A transfer held after ``hresetn`` (section Resets) waits for the register file first, and a read then takes its wait state. Between reads ``hrdata`` keeps the value of the last read, and it is zero after ``hresetn``. Unmapped addresses read as zero and ignore writes. Channel ``c`` has the registers below at ``0x100 c`` plus the offset. Writes to a channel's staging registers or to its ``CTRL`` while its apply is busy get an ERROR response and change nothing.
+The AHB-Lite slave answers 32-bit accesses (``hsize`` = 2) at word addresses with OKAY. A write completes with zero wait states. A read takes one wait state. ``hreadyout`` is low in the first cycle of its data phase and high in the second, in which ``hrdata`` holds the read value. Any other size gets an ERROR response of two cycles, the first with ``hreadyout`` low. A read that gets ERROR has no further wait state. A transfer held after ``hresetn`` (section Resets) waits for the register file first, and a read then takes its wait state. Between reads ``hrdata`` keeps the value of the last read, and it is zero after ``hresetn``. Unmapped addresses read as zero and ignore writes. Channel ``c`` has the registers below at ``0x100 c`` plus the offset. Writes to the staging registers or the ``CTRL`` register of a channel while its apply is busy get an ERROR response and change nothing.
 
 .. list-table::
    :header-rows: 1
@@ -345,16 +345,16 @@ Staging registers reset to zero. Unused register bits read as zero.
 Apply
 ~~~~~
 
-Writing 1 to bit 0 of ``CTRL`` raises the channel's apply request. The core side waits for the partition's ``cfg_ready``, then copies words 0 to 21 to the partition, one a cycle, and takes the group order table and ``core_mod`` into the idle bank of the reorder. The copy starts at the first ``core_clk`` edge at which the synchronized request and ``cfg_ready`` are both high. Word ``k`` is on ``cfg_*`` after the ``(k+1)``-th edge from the start, and the load word after the 25th. If the synchronized request stays high from the start until the load word, which is three cycles after the last word, the core side writes the load word, marks the reorder bank loaded and raises the acknowledge, all on the same edge. Otherwise the copy is abandoned, no bank is loaded, and a later request starts again from word 0. When the request is seen low during the copy, the word selected at the edge before still reaches ``cfg_*``, and no further word follows. The request falls when the acknowledge is seen and the acknowledge falls when the request is seen low. ``STATUS`` bit 0 is high from the write until the acknowledge is seen low.
+Writing 1 to bit 0 of ``CTRL`` raises the apply request of the channel. The core side waits for ``cfg_ready`` from the partition, then copies words 0 to 21 to the partition, one a cycle, and takes the group order table and ``core_mod`` into the idle bank of the reorder. The copy starts at the first ``core_clk`` edge at which the synchronized request and ``cfg_ready`` are both high. Word ``k`` is on ``cfg_*`` after the ``(k+1)``-th edge from the start, and the load word after the 25th. If the synchronized request stays high from the start until the load word, which is three cycles after the last word, the core side writes the load word, marks the reorder bank loaded and raises the acknowledge, all on the same edge. Otherwise the copy is abandoned, no bank is loaded, and a later request starts again from word 0. When the request is seen low during the copy, the word selected at the edge before still reaches ``cfg_*``, and no further word follows. The request falls when the acknowledge is seen and the acknowledge falls when the request is seen low. ``STATUS`` bit 0 is high from the write until the acknowledge is seen low.
 
 Resets
 ~~~~~~
 
-``core_rst_n`` resets the whole core clock domain, so the time deinterleavers and the decoder are reset with it. A core reset alone empties every datapath, the cell buffers, the bank queues and the reorder slots, drops ready and valid on every core-domain port, and marks every channel as not applied with both banks empty. A request that is high when the core reset ends is served then. The staging registers keep their values.
+``core_rst_n`` resets the whole core clock domain, so the time deinterleavers and the decoder are reset with it. A core reset alone empties all datapaths, the cell buffers, the bank queues and the reorder slots. It drops ready and valid on all core-domain ports and marks all channels as not applied with both banks empty. A request that is high when the core reset ends is served then. The staging registers keep their values.
 
-``hresetn`` resets the AHB slave and the staging registers, and drops every request. The core domain keeps running on its applied banks. A copy in progress is abandoned.
+``hresetn`` resets the AHB slave and the staging registers, and drops all requests. The core domain keeps running on its applied banks. A copy in progress is abandoned.
 
-No port accepts a transfer while the logic behind it is in reset. An AHB transfer whose address phase is taken in the first cycle after ``hresetn`` rises, before the register file has left its synchronized reset, is held with ``hreadyout`` low and completed when the register file is out of reset. Both resets are asserted asynchronously and released through a synchronizer in their own domain. With ``test_mode`` low, every core-domain port is idle until the third rising edge of ``core_clk`` after ``core_rst_n`` rises, which is the first edge at which the core logic runs, and ``dec_ready`` rises at that edge. In ``test_mode`` the synchronizers are bypassed.
+No port accepts a transfer while the logic behind it is in reset. An AHB transfer whose address phase is taken in the first cycle after ``hresetn`` rises, before the register file has left its synchronized reset, is held with ``hreadyout`` low and completed when the register file is out of reset. Both resets are asserted asynchronously, and each is released through a synchronizer in its domain. With ``test_mode`` low, all core-domain ports are idle until the third rising edge of ``core_clk`` after ``core_rst_n`` rises. That is the first edge at which the core logic runs, and ``dec_ready`` rises at that edge. In ``test_mode`` the synchronizers are bypassed.
 
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -118,14 +118,14 @@ Top units:
      - 11,100
      - 21,753
 
-The synthesized counts come from a hierarchical synthesis of each level at commit 5e4903b (``yosys -c scripts/unit_cells.tcl``) with the flow's cells and area script, without the buffers that the flow removes. Its totals lie within 1% of the flat flow's logic cells (40,262 and 21,861). The partition is 2.4 times its estimate, and the difference lies in the arithmetic, which the estimates counted as small. Each distance unit squares the differences and sums of 12-bit coordinates exactly, for three 26-bit distances a point, and the engine has four. The enhanced demapper keeps the bitwise minima of 64-NUC and weights six LLRs by CSI in each cycle, the core demapper weights its LLRs alike, and the cancel unit multiplies by the gain and renormalizes. The top is twice its estimate, mainly in the reorder, whose scatter writes rotate 64-bit beats and whose eight group order rings hold 2,160 flops, and in the four bridges, each with a select over 528 staging bits and its capture and port registers.
+The synthesized counts come from a hierarchical synthesis of each level at commit 5e4903b (``yosys -c scripts/unit_cells.tcl``) with the flow's cells and area script, without the buffers that the flow removes. The totals lie within 1% of the flat flow's logic cells (40,262 and 21,861). The partition is 2.4 times its estimate, and the difference lies in the arithmetic, which the estimates counted as small. Each distance unit squares the differences and sums of 12-bit coordinates exactly, for three 26-bit distances a point, and the engine has four. The enhanced demapper keeps the bitwise minima of 64-NUC and weights six LLRs by CSI in each cycle. The core demapper weights its LLRs in the same way, and the cancel unit multiplies by the gain and renormalizes. The top is twice its estimate, mainly in the reorder and in the four bridges. The scatter writes of the reorder rotate 64-bit beats, and its eight group order rings hold 2,160 flops. Each bridge has a select over 528 staging bits and its capture and port registers.
 
 SRAMs, clock gates and synchronizers are instantiated only through the wrappers ``ldm_sram_2048x64``, ``ldm_sram_256x32``, ``ldm_clock_gate`` (``sg13g2_slgcp_1``), ``ldm_sync`` and ``ldm_reset_sync``. The SRAM wrappers tie the BIST inputs low and ``A_DLY`` high.
 
 Distance units
 ~~~~~~~~~~~~~~
 
-``DISTANCE_UNITS`` is set in ``ldm_pkg``. It is planned at 4 and accepted from 2 to 6. Both layers of one cell need at most 20 distance slots (4 for the 16-NUC core and 16 for the 64-NUC enhanced layer). Because the engine issues slots rather than whole cells, a cycle can carry the end of one cell and the start of the next, and a cell takes ``ceil(20 / DISTANCE_UNITS)`` cycles for both layers. After the first synthesis the value was to be set, within its range, to bring the partition nearest 17,000 cells. The partition's throughput and the enhanced latency hold over the whole range:
+``DISTANCE_UNITS`` is set in ``ldm_pkg``. It is planned at 4 and accepted from 2 to 6. Both layers of one cell need at most 20 distance slots (4 for the 16-NUC core and 16 for the 64-NUC enhanced layer). Because the engine issues slots rather than whole cells, a cycle can carry the end of one cell and the start of the next, and a cell takes ``ceil(20 / DISTANCE_UNITS)`` cycles for both layers. In the plan, the value is set after the first synthesis, within its range, to bring the partition nearest 17,000 cells. The throughput of the partition and the enhanced latency hold over the whole range:
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,7 @@ Distance units
 
 A channel peaks at 5.5 Mcells/s, which is 86.4 / 5.5 = 15.7 cycles per cell. The latency column is the budget below with ``ceil(16 / DISTANCE_UNITS)`` issue cycles.
 
-The top narrows the range. Its two reorder slots serve four channels, and a slot is held until its partition has taken the block's last tuple, which goes at the partition's enhanced rate. With every channel busy, each channel therefore holds a slot about half of the time, and its sustained cycles per cell approach twice the partition's. The top bench's workload measured 25.3 cycles per cell at 2 units, 17.8 at 3 and 12.8 at 4, against the limit of 15.7. ``DISTANCE_UNITS`` is therefore 4, the smallest count that meets the top's throughput, although the partition then lies well above its 17,000-cell estimate (see the README for the measured count).
+The top narrows the range. Its two reorder slots serve four channels, and a slot is held until its partition has taken the last tuple of the block, which is sent at the enhanced rate of the partition. With all channels busy, each channel therefore holds a slot about half of the time, and its sustained cycles per cell approach twice the partition's. The top bench's workload measured 25.3 cycles per cell at 2 units, 17.8 at 3 and 12.8 at 4, against the limit of 15.7. ``DISTANCE_UNITS`` is therefore 4, the smallest count at which the top meets its throughput, although the partition then lies well above its 17,000-cell estimate (see the README for the measured count).
 
 Data flow
 ---------
@@ -172,32 +172,32 @@ At the top, the core and enhanced merges each take beats from the four partition
 Cancellation path
 ~~~~~~~~~~~~~~~~~
 
-The decoder returns each core codeword as 64-bit beats in decoder order. The information groups of 360 bits come in order and the parity groups follow in the quasi-cyclic order of the code's double-diagonal parity part (Conflict Resolution by Matrix Reordering for DVB-S2, -T2, -C2 LDPC Decoders, section Matrix structure). The reorder buffer scatters each beat into block-interleaver columns by the group order table of the block's bank, so that one read gives one column bit of 64 consecutive cells. From these reads it sends one tuple per cell (2 bits for QPSK, 4 for 16-NUC) to the partition over a one-cycle hop. Credits keep the partition's four-entry tuple FIFO from overflowing.
+The decoder returns each core codeword as 64-bit beats in decoder order. The information groups of 360 bits come in order and the parity groups follow in the quasi-cyclic order of the code's double-diagonal parity part (Conflict Resolution by Matrix Reordering for DVB-S2, -T2, -C2 LDPC Decoders, section Matrix structure). The reorder buffer scatters each beat into block-interleaver columns by the group order table of the block's bank, so that one read gives one column bit of 64 consecutive cells. From these reads it sends one tuple per cell (2 bits for QPSK, 4 for 16-NUC) to the partition over a one-cycle hop. Credits keep the four-entry tuple FIFO of the partition from overflowing.
 
 The partition pairs each tuple with its stored cell, which the cell buffer has already read ahead. The cancel unit maps the tuple to its core point, scales it by the cancel gain, subtracts it from the cell and renormalizes the residual. The enhanced demapper then uses the same engine, and the enhanced packer forms the enhanced beats.
 
-The engine serves both layers. A layer's cell is issued only when that layer's packer has room, so a stalled LLR port does not hold the engine for the other layer. The order of issue is given in Interface and behaviour, section Engine arbitration.
+The engine serves both layers. A cell of one layer is issued only when the packer of that layer has room, so a stalled LLR port does not hold the engine for the other layer. The order of issue is given in Interface and behaviour, section Engine arbitration.
 
 Configuration banks
 ~~~~~~~~~~~~~~~~~~~
 
-Each partition keeps two banks of its constellation points, gains and modes in ``ldm_channel_config``, and the reorder keeps two banks of the group order table for each channel. An apply is started by a register write in the ``hclk`` domain. ``ldm_config_bridge`` then copies the staging registers into the idle banks, one word a cycle over ``cfg_*``, and it starts only while the partition's ``cfg_ready`` is high. Each block carries the bank that was the input bank at its first cell. The partition sends that bank with its core beats (``core_llr_bank``), and the top queues one bank bit per core block for each channel and pops it when that channel's codeword returns. The reorder and the cancel unit therefore use the bank that the block was demapped with. The rules are in Interface and behaviour, sections Configuration banks and Apply.
+Each partition keeps two banks of its constellation points, gains and modes in ``ldm_channel_config``, and the reorder keeps two banks of the group order table for each channel. An apply is started by a register write in the ``hclk`` domain. ``ldm_config_bridge`` then copies the staging registers into the idle banks, one word a cycle over ``cfg_*``, and a copy starts only while the partition holds ``cfg_ready`` high. Each block carries the bank that was the input bank at its first cell. The partition sends that bank with its core beats (``core_llr_bank``), and the top queues one bank bit per core block for each channel and pops it when the codeword of that channel returns. The reorder and the cancel unit therefore use the bank that the block was demapped with. The rules are in Interface and behaviour, sections Configuration banks and Apply.
 
-The bridge copies through three register stages. A one-hot word select, shifted once per word, gates one 24-bit staging word into an AND-OR tree with no decoder in front of it. The tree's output is registered in a capture register. It samples the ``hclk`` domain, as the reorder's group order rings and its ``core_mod`` bits do when they load from the staging registers, and every such path is bounded by one core period in the constraints. A second register drives ``cfg_valid``, ``cfg_addr`` and ``cfg_data`` to the partition and ``order_write`` and ``order_index`` to the reorder, which picks its group order words from the staging registers by ``order_index`` in the following cycle, as the partition's pin registers take ``cfg_*``. A word therefore reaches ``cfg_*`` one cycle after it is selected. The load word follows three cycles after the last word, and the synchronized request is checked at every edge from the start of the copy up to the load, so the last capture is four cycles ahead of it. A whole copy takes 25 cycles from the start to the load word.
+The bridge copies through three register stages. A one-hot word select, shifted once per word, gates one 24-bit staging word into an AND-OR tree with no decoder in front of it. The output of the tree is registered in a capture register. This register samples the ``hclk`` domain, as do the group order rings of the reorder and its ``core_mod`` bits when they load from the staging registers. Each such path is bounded by one core period in the constraints. A second register drives ``cfg_valid``, ``cfg_addr`` and ``cfg_data`` to the partition and ``order_write`` and ``order_index`` to the reorder. The reorder picks its group order words from the staging registers by ``order_index`` in the following cycle, in which the pin registers of the partition take ``cfg_*``. A word therefore reaches ``cfg_*`` one cycle after it is selected. The load word follows three cycles after the last word, so the last capture is four cycles ahead of the load. The synchronized request is checked at every edge from the start of the copy up to the load. A whole copy takes 25 cycles from the start to the load word.
 
 The one-hot select and the capture register were added after RTL freeze. In the routed top of run T5 the copy ran from a binary word index through its decoder and the mux over the strip into ``cfg_data`` within one cycle, and it missed setup at the slow corner by 0.97 ns.
 
 Register access
 ~~~~~~~~~~~~~~~
 
-The AHB-Lite slave registers the address phase (``phase_valid``, ``phase_word``, the write flag and the size check) and answers from that register in the data phase. A write is taken in its one data-phase cycle, and the staging word's gated clock loads it at the end of that cycle. A read takes two data-phase cycles. In the first, ``hreadyout`` is low and the read mux over all staging and status registers is registered into ``hrdata``. In the second, ``hreadyout`` is high and ``hrdata`` drives the port straight from that register. An ERROR response takes its usual two cycles and no read cycle is added. A transfer taken before the register file has left reset first waits for it. ``hrdata`` holds its value between reads.
+The AHB-Lite slave registers the address phase (``phase_valid``, ``phase_word``, the write flag and the size check) and answers from that register in the data phase. A write is taken in its one data-phase cycle, and the gated clock of the staging word loads it at the end of that cycle. A read takes two data-phase cycles. In the first, ``hreadyout`` is low and the read mux over all staging and status registers is registered into ``hrdata``. In the second, ``hreadyout`` is high and ``hrdata`` drives the port straight from that register. An ERROR response takes its usual two cycles and no read cycle is added. A transfer taken before the register file has left reset first waits for it. ``hrdata`` holds its value between reads.
 
 The read cycle was added after RTL freeze. In the routed top of run T5 the read mux ran from the address-phase register across the staging registers of the whole strip to the ``hrdata`` port against its 9 ns output delay, and it missed setup at the slow corner by 0.97 ns.
 
 Latency budget
 ~~~~~~~~~~~~~~
 
-The enhanced latency is counted as defined in Interface and behaviour, section Timing figures, from the load of the top's tuple register. The budget below is for a 64-NUC enhanced cell on 4 units without contention.
+The enhanced latency is counted as defined in Interface and behaviour, section Timing figures, from the load of the tuple register at the top. The budget below is for a 64-NUC enhanced cell on 4 units without contention.
 
 .. list-table::
    :header-rows: 1
@@ -253,9 +253,9 @@ Memories
      - 0.85 / 0.34
      - 0.91 / 0.36
 
-The figures are the kit's Liberty values at the smallest slew and load.
+The figures are the Liberty values of the PDK at the smallest slew and load.
 
-The cell buffer read binds the partition's timing. At the slow corner it leaves 11.574 - 0.347 (uncertainty) - 9.0 x 1.05 (late derate) = 1.78 ns for the wire to the read register, its setup and the clock OCV inside the partition. The read register is therefore placed at the ``A_DOUT`` pins with no logic in between, and the SRAM clock pins are balanced to the flops' mean.
+The cell buffer read binds the timing of the partition. At the slow corner it leaves 11.574 - 0.347 (uncertainty) - 9.0 x 1.05 (late derate) = 1.78 ns for the wire to the read register, its setup and the clock OCV inside the partition. The read register is therefore placed at the ``A_DOUT`` pins with no logic in between, and the SRAM clock pins are balanced to the flops' mean.
 
 Hold on the data inputs is about 1.0 ns at the slow corner. About two ``sg13g2_dlygate4sd3_1`` (0.54 ns each at slow) are planned on each data pin, placed at the pin edge. Because the cell buffer writes full words with ``A_BM`` tied high, only its ``A_DIN`` pins need them. That is 4 x 64 x 2 = 512 cells of 16.3 um2, or 8,360 um2 and 2.0% of the partition's 0.428 mm2. The reorder writes with bit masks, and there both ``A_DIN`` and ``A_BM`` need them, which is again 512 cells and 1.5% of the top's 0.54 mm2. Both stay well under the 10% limit on hold buffers.
 
@@ -344,7 +344,7 @@ In ``shift`` the setup uncertainty is 1.2 ns (3% of 40 ns) and the hold uncertai
 Floorplan
 ---------
 
-Utilization is the standard-cell area (fill, decap and tap cells aside) over the level's placement region less its macro footprints. The partition's region is its core, and the top's is the south strip.
+Utilization is the standard-cell area (fill, decap and tap cells aside) over the level's placement region less its macro footprints. The region of the partition is its core, and that of the top is the south strip.
 
 Partition
 ~~~~~~~~~
@@ -391,11 +391,11 @@ As built (run P11), the partition has 0.624 mm2 of synthesized cells, counted wi
 Top
 ~~~
 
-The four partitions sit in a row along the north edge, all in R0, 40 um apart and 20 um from the die edges. A 20 um band above them holds the north port buffers. The south strip holds the four 256x32 macros with their pins facing the strip's logic. The reorder and merge logic sit around the macros, the AHB logic near the south ports, and each channel's merge skid buffers and tuple repeaters under its partition.
+The four partitions sit in a row along the north edge, all in R0, 40 um apart and 20 um from the die edges. A 20 um band above them holds the north port buffers. The south strip holds the four 256x32 macros with their pins facing the logic of the strip. The reorder and merge logic sit around the macros and the AHB logic near the south ports. The merge skid buffers and tuple repeaters of each channel sit under its partition.
 
-As built, the macros sit in two pairs at the south edge of the strip, 900 um apart about the centre, slot 0's pair on the west, and the clock enters between them. The reorder's shared logic then lies within about 1 mm of both slots. With each pair under the channel between the two outer partitions on its side, the reorder's logic gathered by one pair and reached the other across the staging registers, and the first global route after the tree overflowed by 4,118 against 431 (run T9). In one row at the centre, with the south ports held beside it, the first global route of the placed top overflowed by 37,896 at 43% (run T8). The macro grid's Metal5 straps over the macros stand 40 um apart, because over the macros only Metal5 is left for wires along the strip. The core LLR outputs sit in an 800 um window west of the west pair and the enhanced LLR outputs in one east of the east pair, so that each merge's output registers stay together. The other south ports are free along the edge, clear of the macros.
+As built, the macros sit in two pairs at the south edge of the strip, 900 um apart about the centre, with the pair of slot 0 on the west. The clock enters between them. The shared logic of the reorder then lies within about 1 mm of both slots. With each pair under the channel between the two outer partitions on its side, the logic of the reorder gathered by one pair and reached the other across the staging registers. The first global route after the tree then overflowed by 4,118 against 431 (run T9). In one row at the centre, with the south ports held beside it, the first global route of the placed top overflowed by 37,896 at 43% (run T8). The Metal5 straps of the macro grid stand 40 um apart over the macros, because only Metal5 is left there for wires along the strip. The core LLR outputs sit in an 800 um window west of the west pair and the enhanced LLR outputs in one east of the east pair, so that the output registers of each merge stay together. The other south ports are free along the edge, clear of the macros.
 
-The strip height follows from the top's cell area at 54%. The top is register-heavy, with about 6,900 flops in the staging registers and the group order tables, and its area is estimated from the flops rather than from an average cell. The estimate is replaced by the first synthesis, and the outline is fixed from it.
+The strip height follows from the cell area of the top at 54%. The top is register-heavy, with about 6,900 flops in the staging registers and the group order tables, and its area is estimated from the flops rather than from an average cell. The estimate is replaced by the first synthesis, and the outline is fixed from it.
 
 .. list-table::
    :header-rows: 1
@@ -430,12 +430,12 @@ The strip height follows from the top's cell area at 54%. The top is register-he
 
 If the floor binds, the strip stays at the floor and the utilization miss is listed with its figure. The outline becomes a goal on ``die_area_um2`` at RTL freeze.
 
-As built, the strip is sized for 43% when finished, and the 54% target is listed as a miss. The synthesized top of commit 5e4903b has 0.704 mm2 of cells with its flops counted as scan flops, and 28% is added for the tree, the repair and the hold buffers (run T3 grew by 27%), so 54% would give a strip of 272.16 um and 43% gives 332.64 um. At 54% the first global route after placement overflowed by 7,572 with the macros in one row (run T4), by 8,528 with them in pairs under the outer channels, by 612,708 with each channel's logic held under its partition (run T8), and by 2,021 with the pairs about the centre, 6,107 after the tree (run T12). With the partitions of run P11 (1,961.82 um), the die is 6,916.32 x 2,322.02 um, or 16,059,835 um2 against the goal of 15,610,000 um2, and at 54% it would still be 15,641,000 um2.
+As built, the strip is sized for 43% when finished, and the 54% target is listed as a miss. The synthesized top of commit 5e4903b has 0.704 mm2 of cells with its flops counted as scan flops. A further 28% is added for the tree, the repair and the hold buffers (run T3 grew by 27%), so 54% would give a strip of 272.16 um and 43% gives 332.64 um. At 54% the first global route after placement overflowed by 7,572 with the macros in one row (run T4), by 8,528 with them in pairs under the outer channels, by 612,708 with the logic of each channel held under its partition (run T8), and by 2,021 with the pairs about the centre, 6,107 after the tree (run T12). With the partitions of run P11 (1,961.82 um), the die is 6,916.32 x 2,322.02 um, or 16,059,835 um2 against the goal of 15,610,000 um2, and at 54% it would still be 15,641,000 um2.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
 
-The partition's cell port is at the center of its north edge, and all other partition pins, the clock included, are at the center of its south edge. At the top, each channel's cell port is on the north edge above its partition, and all other ports are on the south edge with ``core_clk`` at the south center.
+The cell port of the partition is at the center of its north edge, and all other partition pins, the clock included, are at the center of its south edge. At the top, the cell port of each channel is on the north edge above its partition, and all other ports are on the south edge with ``core_clk`` at the south center.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +450,7 @@ The partition's cell port is at the center of its north edge, and all other part
 Clock plan
 ----------
 
-``core_clk`` enters at the south center and runs through a shared root segment to a split in the strip. From the split a placed H-tree runs 1,730 um to the center of each pair of partitions and then 865 um to each partition's clock pin. These lengths follow from the partition pitch of 1,690 + 40 = 1,730 um, and all four branches have the same length and the same buffers. The H-tree is routed on Metal5 and TopMetal1 with double width and spacing. The top's flops and SRAMs hang on a separate branch from the split, with delay cells to match the partitions. In the partition a trunk runs up the south channel to the center of the band, and clock tree synthesis builds the rest in clusters of at most 8, the fanout limit of the kit's Liberty. SRAM clock pins are balanced to the mean of the flops, not on an early macro tree.
+``core_clk`` enters at the south center and runs through a shared root segment to a split in the strip. From the split a placed H-tree runs 1,730 um to the center of each pair of partitions and then 865 um to the clock pin of each partition. These lengths follow from the partition pitch of 1,690 + 40 = 1,730 um, and all four branches have the same length and the same buffers. The H-tree is routed on Metal5 and TopMetal1 with double width and spacing. The flops and SRAMs of the top hang on a separate branch from the split, with delay cells to match the partitions. In the partition a trunk runs up the south channel to the center of the band, and clock tree synthesis builds the rest in clusters of at most 8, the fanout limit in the Liberty of the PDK. SRAM clock pins are balanced to the mean of the flops, not on an early macro tree.
 
 .. list-table::
    :header-rows: 1
@@ -494,15 +494,15 @@ Delay is added in the root segment, ahead of the split, because all sinks share 
      - 0.62 ns
      - 0.7 ns
 
-The insertion margin is 0.09 ns at the latest sink and the skew margin 0.08 ns. Skew is reported both as the arrival spread at each corner and with the derates, and both must be within 0.7 ns. The pair segments of the H-tree are shared by two instances and pessimism removal credits them too, which makes the figures above bounds.
+The insertion margin is 0.09 ns at the latest sink and the skew margin 0.08 ns. Skew is reported both as the arrival spread at each corner and with the derates, and both must be within 0.7 ns. The pair segments of the H-tree are shared by two instances, and pessimism removal credits them too. The figures above are therefore bounds.
 
-The partition latency model gives the insertion from the partition clock pin to its sinks (minimum and maximum) at each corner, taken from the routed partition. The top's clock tree and timing read it, and it must match the flat extracted insertion at all four instances within 150 ps.
+The partition latency model gives the insertion from the partition clock pin to its sinks (minimum and maximum) at each corner, taken from the routed partition. The clock tree and timing of the top read it, and it must match the flat extracted insertion at all four instances within 150 ps.
 
-Hold is tightest on the tuple hop to ``u_channel1`` and ``u_channel2``, whose wires are short, and on the LLR ports. The hop from the reorder's read register to a partition's tuple register is one cycle by the read schedule and runs up to 2.7 mm to ``u_channel0`` and ``u_channel3`` in the plan (2,595 um along the strip and the rise to the pin), about 2.8 mm in the strip as built. Between the top and a partition the unshared clock paths carry 2 x 0.05 x 2.7 = 0.27 ns of OCV.
+Hold is tightest on the tuple hop to ``u_channel1`` and ``u_channel2``, whose wires are short, and on the LLR ports. The hop from the read register of the reorder to the tuple register of a partition takes one cycle by the read schedule. It runs up to 2.7 mm to ``u_channel0`` and ``u_channel3`` in the plan (2,595 um along the strip and the rise to the pin) and about 2.8 mm in the strip as built. Between the top and a partition the unshared clock paths carry 2 x 0.05 x 2.7 = 0.27 ns of OCV.
 
 Partition port budgets are 60% of the period (6.94 ns) for inputs and outputs at first. They are replaced by figures from the placed top.
 
-As built, flat at slow on run T11 with partition P12, the segments measure as follows. The top's sinks come out later than planned, because the top's register trees gained 0.83 ns in routing against the 0.21 ns that the tree stage allowed for.
+As built, flat at slow on run T11 with partition P12, the segments measure as follows. The sinks of the top come out later than planned, because its register trees gained 0.83 ns in routing against the 0.21 ns that the tree stage allowed for.
 
 .. list-table::
    :header-rows: 1
@@ -529,7 +529,7 @@ As built, flat at slow on run T11 with partition P12, the segments measure as fo
 Power
 -----
 
-The supplies are ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are on ``VDD`` and ``VSS!`` is on ``VSS``.
+The supplies are ``VDD`` and ``VSS``. The SRAM pins ``VDD!`` and ``VDDARRAY!`` are on ``VDD``, and ``VSS!`` is on ``VSS``.
 
 .. list-table::
    :header-rows: 1
@@ -544,7 +544,7 @@ The supplies are ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are 
      - TopMetal2 straps over the whole die, joined to the partitions' TopMetal1 straps by vias alone, TopMetal1 and Metal5 straps and Metal1 rails over the strip
      - 1.5%
 
-The top is fed at points on its TopMetal2 straps on a 500 um grid, where the chip's bumps would land. Because the partition's drop adds to the top's, the 3% limit on each rail is shared as 1.5% in the partition and 1.5% at the top.
+The top is fed at points on its TopMetal2 straps on a 500 um grid, where the bumps of the chip would land. Because the drop in the partition adds to the drop at the top, the 3% limit on each rail is shared as 1.5% in the partition and 1.5% at the top.
 
 The measured static drop is 0.07% (0.86 mV) in the partition (run P11) and 0.09% (1.07 mV) at the top (run T11), 0.16% in all.
 
@@ -569,11 +569,11 @@ The design is full scan with ``sg13g2_sdfrbp_1``, and the clock gates take their
      - ``scan_in[9:8]``, ``scan_out[9:8]``
      - the ``hclk`` flops
 
-The instances sit on different branches of the clock tree, so each chain segment (every partition chain, the top's ``core_clk`` segment after ``u_channel3`` and both ``hclk`` chains) ends in a lockup latch that holds its last bit for half a shift cycle. The latch takes the last flop's output through an AND with ``scan_en``, so that ``scan_out`` and the links between the partitions are constant in functional mode. The latch launches on the falling edge and would otherwise need half a cycle at the port.
+The instances sit on different branches of the clock tree, so each chain segment (each partition chain, the ``core_clk`` segment of the top after ``u_channel3`` and both ``hclk`` chains) ends in a lockup latch that holds its last bit for half a shift cycle. The latch takes the last flop's output through an AND with ``scan_en``, so that ``scan_out`` and the links between the partitions are constant in functional mode. The latch launches on the falling edge and would otherwise need half a cycle at the port.
 
-The top's segment follows the partitions, so that ``scan_in[k]`` reaches ``u_channel0`` directly and every partition scan input keeps the driver that the RTL gives it. With the segment ahead of ``u_channel0`` (run T5), the equivalence check found the eight scan inputs of ``u_channel0`` driven by the segment's last latch instead of the port.
+The segment of the top follows the partitions, so that ``scan_in[k]`` reaches ``u_channel0`` directly and each partition scan input keeps the driver that the RTL gives it. With the segment ahead of ``u_channel0`` (run T5), the equivalence check found the eight scan inputs of ``u_channel0`` driven by the last latch of the segment instead of the port.
 
-The chains are stitched by location after global placement (``flow/scan_stitch.tcl``), and each level's chain listing is written beside its database. The first stage of a synchronizer stands directly ahead of its second stage in the same chain, so that its output reaches no other flop, and no chain ends on it.
+The chains are stitched by location after global placement (``flow/scan_stitch.tcl``), and the chain listing of each level is written beside its database. The first stage of a synchronizer stands directly ahead of its second stage in the same chain, so that its output reaches no other flop, and no chain ends on it.
 
 Verification and sign-off
 -------------------------
@@ -650,7 +650,7 @@ RTL freeze is declared with the first whole sign-off runs of both levels. Line a
 
 CI runs ``signoff run --only lock,design,bench``, with mutants from the first landing whose bench passes, and ``signoff run --early`` on each level. It also runs the flow through global placement of ``ldm_channel`` and a script that holds the placed design and the flow settings to this floorplan and scan plan (utilization, keep-outs, pin sides, macro orientation, chains and routing layers). ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs ``signoff`` and the scripts below. It takes hours and runs outside CI. The design is signed off when one such run gives SIGNOFF PASS at both levels and the scripts pass.
 
-The project's scripts cover what ``signoff`` does not measure:
+Scripts of the project cover what ``signoff`` does not measure:
 
 .. list-table::
    :header-rows: 1
