@@ -284,11 +284,11 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
    * - T14
      - ldm_top
      - run T11's ECO database, closure stage of commit 16af600 (``make top-closure NUM_CORES=6``)
-     - closure stage: clock and data repairs on the ECO's extraction, detailed routing of 3,114 nets not finished when the session landed
+     - closure stage: clock and data repairs on the ECO's extraction, then detailed routing of 3,114 nets, stopped at 166 violations after 16 iterations
      -
      -
      -
      -
-     - 170 router violations after 14 iterations
+     - 166 router violations
      -
      - `closure pass on run T11 <t14_closure.rst>`_
