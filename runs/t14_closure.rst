@@ -29,4 +29,4 @@ The extraction's slew and capacitance misses got a buffer at the driver (both ``
 Routing
 -------
 
-3,114 nets were routed again, most of them the clock nets around the removed padding buffers. Detailed routing started at 19,725 violations, fell to 3,093 after the first iteration, and stood at 166 after 16 iterations (about 4.5 minutes each), mostly shorts on Metal3 to TopMetal1. The run was stopped there, since its antenna rounds, final database and sign-off could not finish before the session landed. No figure of this run replaces those of run T11. The slow convergence points at the many rerouted clock nets around the removed padding buffers, which are routed as plain signals and meet the h-tree's Metal5 and TopMetal1 wiring; that was not traced further.
+3,114 nets were routed again, most of them the clock nets around the removed padding buffers. Detailed routing started at 19,725 violations, fell to 3,093 after the first iteration, and stood at 166 after 16 iterations (about 4.5 minutes each), mostly shorts on Metal3 to TopMetal1. The run was stopped there, since its antenna rounds, final database and sign-off could not finish before the session landed. No figure of this run replaces those of run T11. The slow convergence points at the many rerouted clock nets around the removed padding buffers, which are routed as plain signals and meet the h-tree's Metal5 and TopMetal1 wiring. That was not traced further.
