@@ -292,3 +292,25 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - 166 router violations
      -
      - `closure pass on run T11 <t14_closure.rst>`_
+   * - P13
+     - ldm_channel
+     - scripts of commit 2357c81, ``make channel-cts NUM_CORES=6``
+     - tree stage; floorplan to tree-stage databases bit-identical to run P12's
+     -
+     -
+     -
+     -
+     - not routed
+     -
+     - `scripts after run T11, through the tree stage <t15_scripts_check.rst>`_
+   * - T15
+     - ldm_top
+     - scripts of commit 2357c81, ``make top-cts NUM_CORES=6`` on partition P12's final views
+     - tree stage; placement identical to run T11's but for the scan_out net names
+     - +0.136 (tree stage)
+     - 0
+     - -0.028 (tree stage, slow)
+     - not probed
+     - not routed
+     -
+     - `scripts after run T11, through the tree stage <t15_scripts_check.rst>`_
