@@ -54,7 +54,7 @@ Partition figures are from `signoff run` on run P11 (commit 5fac0ba, `make chann
 - The scan shift simulation checks chain lengths and the data shifted, not the order of the flops against the listing, and runs without delays. On run T11's netlist it fails the eight `core_clk` chains, for the cause of the structure failure above.
 - Sign-off compares the partition's netlist with its RTL only with `scan_en` at 0, and 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P12).
 - The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
-- Since run T11's build, the stage scripts have gained the closure stage, shared procedures for the ECO's reroute and reports, the tree stage's new lag allowances, the stitch's net rename and shorter comments. None of this has been through a build from placement, and the closure stage has run only up to its detailed routing (run T14).
+- Since run T11's build, the stage scripts have gained the closure stage, shared procedures for the ECO's reroute and reports, the tree stage's new lag allowances, the stitch's net rename and shorter comments. Built again through the tree stage, they give partition P12's databases bit for bit and run T11's top placement with only the `scan_out` nets renamed (runs P13 and T15, [runs/t15_scripts_check.rst](runs/t15_scripts_check.rst)). Nothing of them has been routed, and the closure stage has run only up to its detailed routing (run T14).
 - Release 1.0 needs one `make signoff` from a clean checkout. It takes longer than the top's routing stage alone (3 h 20 min on eight threads), and has not been run.
 - The two demappers have about 20 lines of the same shape, and the partition's ECO still routes globally in full.
 
