@@ -10,8 +10,9 @@ top_common := flow/ldm_top/setup.tcl $(top_config) constraints/ldm_top.func.sdc 
 
 # stage environment
 top_settings := $(shell sed -n 's/^export \([A-Z_]*\) = \([^$$]*\)$$/\1="\2"/p' $(top_config))
-top_openroad = env $(top_settings) TOP_BUILD=$(top_build) CHANNEL_VIEWS=$(TOP_VIEWS) \
-  openroad -no_init -exit -threads $(NUM_CORES)
+# ROUTE_THREADS on make's command line replaces the detailed router's thread count of the settings.
+top_openroad = env $(top_settings) $(if $(ROUTE_THREADS),DETAILED_ROUTE_THREADS=$(ROUTE_THREADS)) \
+  TOP_BUILD=$(top_build) CHANNEL_VIEWS=$(TOP_VIEWS) openroad -no_init -exit -threads $(NUM_CORES)
 
 .PHONY: top-synth top-floorplan top-scan top-grid top-place top-cts top-route top-eco top-closure top-final top-gds top-check top-clean
 
