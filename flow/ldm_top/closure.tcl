@@ -128,15 +128,17 @@ puts [format "closure: %d padding buffers in, top sinks %.3f %.3f %.3f ns at slo
   [llength $pads] {*}[arrival_figures $top_sinks slow] $target]
 
 # fabric clock port registers
-# Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival. A few gated
-# staging words spread over a millimetre got a third tree level and arrive 0.7 ns after the mean, so
-# the earlier fabric branches are padded up to half a nanosecond short of the latest sink.
+# Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival. Where the
+# latest fabric sink is more than 0.5 ns after the mean on the extraction, the earlier branches are
+# padded up to half a nanosecond short of the latest sink.
 set fabric_paths [tree_paths [$block findNet hclk]]
 set fabric_sinks [lmap name [dict keys $fabric_paths] { get_pins $name }]
 set fabric_before [arrival_figures $fabric_sinks slow]
 set fabric_target [expr {[lindex $fabric_before 2] - 0.5}]
 set pads {}
-pad_early_branches $fabric_paths $fabric_target $pad_cell $pad_delay
+if {[lindex $fabric_before 2] - [lindex $fabric_before 1] > 0.5} {
+  pad_early_branches $fabric_paths $fabric_target $pad_cell $pad_delay
+}
 puts [format "closure: hclk sinks %.3f %.3f %.3f ns at slow, %d padding buffers to %.3f ns, then %.3f %.3f %.3f ns" \
   {*}$fabric_before [llength $pads] $fabric_target {*}[arrival_figures $fabric_sinks slow]]
 
