@@ -502,7 +502,7 @@ Hold is tightest on the tuple hop to ``u_channel1`` and ``u_channel2``, whose wi
 
 Partition port budgets are 60% of the period (6.94 ns) for inputs and outputs at first. They are replaced by figures from the placed top.
 
-The ``hclk`` tree of the top is built by clock tree synthesis from the port. Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival. Each staging word has one clock gate in the RTL, and the 24 registers of a word are placed over up to a millimetre of the strip, so a single gate needed a tree of its own one level deeper than the rest. The tree stage therefore copies every gate that drives more than eight registers, one copy for each group of at most eight registers within 150 um, and pads the earlier branches to within 0.35 ns of the latest sink. The copies share the gate's enable and test enable, so the function is unchanged. In both trees, a leaf net whose sinks spread over more than 500 um gets a buffer for each group of sinks that lies away from its driver, which keeps the clock edges at those sinks within the slew limit.
+The ``hclk`` tree of the top is built by clock tree synthesis from the port. Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival. Each staging word has one clock gate in the RTL, and the 24 registers of a word are placed over up to a millimetre of the strip, so some gates get a tree of their own one level deeper than the rest. The tree stage therefore pads the earlier fabric branches to within 0.45 ns of the latest sink, mostly ahead of the clock gates, so that a whole word shares each padding buffer.
 
 As built, flat at slow on run T11 with partition P12, the segments measure as follows. The sinks of the top come out later than planned, because its register trees gained 0.83 ns in routing against the 0.21 ns that the tree stage allowed for.
 

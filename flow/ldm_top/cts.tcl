@@ -111,47 +111,6 @@ set fabric_gates [lmap iterm [$fabric_net getITerms] {
   $iterm getInst
 }]
 
-# copies of the fabric clock gates
-# A staging word's registers spread over up to a millimetre, and a single gate for the word needed a
-# tree of its own that arrived 0.7 ns after the other fabric registers (run T11). A gate with more than
-# eight registers is copied, one copy for each group of at most eight within 150 um.
-set gate_copies {}
-foreach gate $fabric_gates {
-  set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {![$iterm isInputSignal]} continue
-    list {*}[lrange [$iterm getAvgXY] 1 2] $iterm
-  }]
-  if {[llength $loads] <= 8} continue
-  set groups {}
-  set group {}
-  foreach load [lsort -real -index 0 $loads] {
-    if {[llength $group] == 8 || ([llength $group] && [lindex $load 0] - [lindex $group 0 0] > 150 * $dbu)} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $load
-  }
-  lappend groups $group
-  foreach group [lrange $groups 1 end] {
-    set name [$gate getName]_copy[llength $gate_copies]
-    set copy [odb::dbInst_create $block [$gate getMaster] $name]
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $block ${name}_gclk]
-    [$copy findITerm GCLK] connect $net
-    foreach load $group {
-      [lindex $load 2] disconnect
-      [lindex $load 2] connect $net
-    }
-    $copy setLocation [lindex $group 0 0] [lindex $group 0 1]
-    $copy setPlacementStatus PLACED
-    lappend gate_copies $copy
-  }
-}
-set fabric_gates [concat $fabric_gates $gate_copies]
-puts "fabric clock gate copies: [llength $gate_copies]"
-
 # clock gates at their registers
 # Placement leaves a gate near its enable logic, up to 1.3 mm from its registers, so each gate moves to
 # the centre of its registers.
@@ -269,60 +228,6 @@ foreach net [$block getNets] {
 }
 detailed_placement
 
-# far sinks of leaf nets
-# The tree builder leaves some leaf nets with registers up to 1.9 mm apart, and their far clock pins
-# broke the sign-off slew limit after routing (run T11). The sinks of a net that spreads over 500 um
-# are grouped within 150 um, and every group but the one nearest the driver gets a buffer.
-set far_nets 0
-set far_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [regexp {^(core_clk|clock_root_.*|htree_.*)$} [$net getName]]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set sinks {}
-  set block_load 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} {
-      set block_load 1
-    } elseif {![string match sg13g2_buf_* [$master getName]]} {
-      lappend sinks [list {*}[lrange [$iterm getAvgXY] 1 2] [get_pins [$iterm getName]]]
-    }
-  }
-  if {$block_load || [llength $sinks] < 2} continue
-  set xs [lmap sink $sinks { lindex $sink 0 }]
-  set ys [lmap sink $sinks { lindex $sink 1 }]
-  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span <= 500 * $dbu} continue
-
-  set groups {}
-  set group {}
-  foreach sink [lsort -real -index 0 $sinks] {
-    if {[llength $group] && [lindex $sink 0] - [lindex $group 0 0] > 150 * $dbu} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $sink
-  }
-  lappend groups $group
-  if {[llength $groups] < 2} continue
-  lassign [lrange [$driver getAvgXY] 1 2] driver_x driver_y
-  set nearest [lindex [lsort -real -index 0 [lmap group $groups {
-    list [tcl::mathfunc::min {*}[lmap sink $group { expr {abs([lindex $sink 0] - $driver_x) + abs([lindex $sink 1] - $driver_y)} }]] $group
-  }]] 0 1]
-  foreach group $groups {
-    if {$group eq $nearest} continue
-    set pins [lmap sink $group { lindex $sink 2 }]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name clock_far -net_name clock_far_net \
-      -location [centre_of $pins]
-    incr far_buffers
-  }
-  incr far_nets
-}
-detailed_placement
-puts "leaf nets over 500 um: $far_nets, $far_buffers buffers at their far sinks"
-
 # wire values of the clock nets
 # Only the port, root and h-tree nets keep the clock type and its Metal5 values until the database is
 # written. The register trees route on Metal2 to Metal4, and estimated as Metal5 the top's sinks
@@ -382,12 +287,12 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 # fabric clock balance
 # Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival. The tree
 # builder gives widely spread staging words a deeper tree, which arrived 0.7 ns after the mean once
-# routed (run T11), so the earlier fabric branches are padded to 0.35 ns short of the latest leaf.
+# routed (run T11), so the earlier fabric branches are padded to 0.45 ns short of the latest leaf.
 set fabric_paths [tree_paths $fabric_net]
 set fabric_sinks [lmap name [dict keys $fabric_paths] { get_pins $name }]
 set fabric_before [arrival_figures $fabric_sinks slow]
 set fabric_leaves [lsort -real [lmap group [dict values [leaf_groups $fabric_paths slow]] { lindex $group 0 }]]
-set fabric_target [expr {[lindex $fabric_leaves end] - 0.35}]
+set fabric_target [expr {[lindex $fabric_leaves end] - 0.45}]
 set pads {}
 pad_early_branches $fabric_paths $fabric_target $pad_cell $pad_delay
 estimate_parasitics -placement
