@@ -314,3 +314,14 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - not routed
      -
      - `scripts after run T11, through the tree stage <t15_scripts_check.rst>`_
+   * - T16
+     - ldm_top
+     - scripts of commit bf3a8c5 (fabric gate copies, far-sink buffers, fabric padding at the tree stage), ``make top-gds NUM_CORES=6 ROUTE_THREADS=14`` on run T15's placement and partition P12
+     - detailed routing stopped after iteration 13 at 75 violations (run T11: 3)
+     - +1.180 (global route)
+     - 0
+     - +0.021 (global route)
+     - 0 after iterations (440 before)
+     - 75 router violations when stopped
+     -
+     - `fabric clock tree at the tree stage <t16_fabric_tree.rst>`_

@@ -1,7 +1,7 @@
 Fabric clock tree at the tree stage
 ===================================
 
-Run T16 is the top (``make top-gds NUM_CORES=6 ROUTE_THREADS=14``, scripts of commit bf3a8c5) on the placed database of run T15 and partition P12's final views. It moves the fabric clock work of the closure stage into the tree stage, where the new cells are placed and routed with everything else.
+Run T16 is the top (``make top-gds NUM_CORES=6 ROUTE_THREADS=14``, scripts of commit bf3a8c5) on the placed database of run T15 and partition P12's final views. It moved the fabric clock work of the closure stage into the tree stage, so that the new cells would be placed and routed with everything else. Its detailed routing did not converge in time, and the change was taken back in part.
 
 Cause
 -----
@@ -49,4 +49,41 @@ Before and after, on the tree stage's estimate at slow:
      - +0.136, -0.028 ns
      - +0.091, +0.012 ns
 
-The latest fabric sink (2.89 ns) sits behind one far-sink buffer, placed among its registers 1.7 mm from the leaf that drives it, so the long wire stays ahead of the buffer. The padding follows that sink, which costs about a thousand buffers. Moving such registers onto a nearer leaf of the same tree would save most of them, and was not done.
+The latest fabric sink (2.89 ns) sits behind one far-sink buffer, placed among its registers 1.7 mm from the leaf that drives it, so the long wire stays ahead of the buffer, and the padding followed that sink with about a thousand buffers.
+
+Routing
+-------
+
+The global route ended without overflow (440 before its own iterations), with setup +1.180 ns and hold +0.021 ns at slow on its estimate. Detailed routing on 14 threads converged much more slowly than run T11's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 3
+     - 6
+     - 10
+     - 13
+   * - T11, violations
+     - 49,398
+     - 16,873
+     - 1,828
+     - 238
+     - 13
+     - 3
+   * - T16, violations
+     - 57,267
+     - 22,123
+     - 3,891
+     - 634
+     - 110
+     - 75
+
+Most of the violations were Metal2 shorts and spacing. The new cells sit among the staging registers at the south edge of the strip, which were already the most crowded part of the top. Standard-cell area counted in 40 um bins of the tree-stage databases puts 282 bins over 75% in T16 against 169 in T11, and the fullest bins (x 800 to 2,000 um, y 120 um) at 1.03 to 1.10 against 0.92 to 0.99 (cells counted in the bin of their origin, so a full bin can pass 1.0). The 641 gate copies alone are 19,800 um2 (``sg13g2_slgcp_1`` is 30.8 um2, against 23.6 um2 for the ``sg13g2_buf_8`` of the tree builder), and the 1,037 fabric padding buffers another 9,400 um2. The run was stopped after iteration 13 at 75 violations and 2 h 22 min of detailed routing, so it has no routed figures.
+
+Next step
+---------
+
+The gate copies and the far-sink buffers were taken out of the tree stage again. A second version moved each far group of sinks onto the nearest leaf of the same clock and gate and kept a buffer only where none was near, but it moved ungated fabric registers onto early leaves and the fabric padding then took 2,076 buffers, so it was dropped before routing. The tree stage now only pads the earlier fabric branches, to 0.45 ns short of the latest leaf. On the stage's estimate that takes 207 buffers, mostly ahead of the clock gates, and gives ``hclk`` sinks of 2.078 / 2.204 / 2.638 ns (the latest 0.434 ns after the mean), with the ``core_clk`` tree unchanged from run T15 and 491 hold buffers. The clock edges of the long leaf nets are left to the closure stage, which buffers only the nets whose edges the extraction shows over 0.2 ns at slow.
