@@ -87,3 +87,5 @@ Next step
 ---------
 
 The gate copies and the far-sink buffers were taken out of the tree stage again. A second version moved each far group of sinks onto the nearest leaf of the same clock and gate and kept a buffer only where none was near, but it moved ungated fabric registers onto early leaves and the fabric padding then took 2,076 buffers, so it was dropped before routing. The tree stage now only pads the earlier fabric branches, to 0.45 ns short of the latest leaf. On the stage's estimate that takes 207 buffers, mostly ahead of the clock gates, and gives ``hclk`` sinks of 2.078 / 2.204 / 2.638 ns (the latest 0.434 ns after the mean), with the ``core_clk`` tree unchanged from run T15 and 491 hold buffers. The clock edges of the long leaf nets are left to the closure stage, which buffers only the nets whose edges the extraction shows over 0.2 ns at slow.
+
+The closure stage's buffer for a far group of sinks now goes halfway along the wire when the group lies more than 300 um from the driver. On run T11's ECO database, with placement estimates for every net in a scratch session that stopped after this step, 39 clock pins had edges over 0.2 ns at slow. With the buffers at the centre of each group, 12 stayed over and the latest of those sinks came 0.343 ns later. With the buffers halfway, 8 stayed over and the latest came 0.159 ns later.

@@ -145,7 +145,9 @@ puts [format "closure: hclk sinks %.3f %.3f %.3f ns at slow, %d padding buffers 
 # slow clock edges
 # Sign-off allows 150 ps at a clock pin at typical, about 0.2 ns at slow. Some leaf nets reach
 # registers up to 1.8 mm apart, so the sinks of such a net are grouped within 150 um, and every group
-# but the one nearest the driver gets a buffer of its own.
+# but the one nearest the driver gets a buffer of its own. A buffer more than 300 um from the driver
+# goes halfway along the wire, because one among the far sinks left the whole wire ahead of it, and
+# its sinks came 0.4 ns after the rest of their clock (run T16).
 set slow_nets {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > 0.2} {
@@ -176,8 +178,13 @@ foreach name [dict keys $slow_nets] {
   }]] 0 1]
   foreach group $groups {
     if {$group eq $nearest} continue
+    lassign [centre_of [lmap load $group { lindex $load 2 }]] x y
+    if {abs($x * $dbu - $driver_x) + abs($y * $dbu - $driver_y) > 300 * $dbu} {
+      set x [expr {($x + $driver_x / double($dbu)) / 2}]
+      set y [expr {($y + $driver_y / double($dbu)) / 2}]
+    }
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group { lindex $load 2 }] -buffer_name clock_split \
-      -net_name clock_split_net -location [centre_of [lmap load $group { lindex $load 2 }]]
+      -net_name clock_split_net -location [list $x $y]
     incr split
   }
 }

@@ -46,7 +46,7 @@ Partition figures are from `signoff run` on run P11 (commit 5fac0ba, `make chann
 
 - The top is not signed off ([runs/t11_top_inner_pairs.rst](runs/t11_top_inner_pairs.rst)). Every failing check stands in [signoff/pending](signoff/pending) with its figure.
 - Clock tree. After routing, the top's own sinks came 0.83 ns later than the tree stage estimated and the partition pins 0.38 to 0.55 ns later, against allowances of 0.21 and 0.37 ns, so the top's sinks sit half a nanosecond behind the partitions, and channels 0 and 1 0.15 ns behind channels 2 and 3. Flat insertion reaches 5.563 ns and the skew with the derates 1.342 ns. The closure stage takes padding buffers out of the top's late branches and pads early ones and the early partition pins (run T14). The tree stage's allowances are set to run T11's measured lags for the next build, which has not run yet.
-- Fabric clock. Four gated staging words of 24 registers each, spread over 1.1 mm, got a third level of tree and arrive 0.707 ns after the mean of the `hclk` port registers, and leaf nets of up to 1.8 mm give clock edges of up to 404 ps at typical. The closure stage pads the earlier `hclk` branches and gives far sinks their own buffers (run T14). Keeping each word's registers together in placement is the fix at the cause, not yet made.
+- Fabric clock. On run T11, four gated staging words of 24 registers each, spread over 1.1 mm, got a third level of tree and arrive 0.707 ns after the mean of the `hclk` port registers, and leaf nets of up to 1.8 mm give clock edges of up to 404 ps at typical. The tree stage now pads the earlier `hclk` branches to 0.45 ns short of the latest sink (207 buffers, the latest sink 0.434 ns after the mean on the stage's estimate), and the closure stage buffers the far sinks of the leaf nets whose edges the extraction shows over 0.2 ns at slow. Copies of the clock gates among their registers were tried at the tree stage and crowded the staging registers, so that detailed routing did not converge (run T16, [runs/t16_fabric_tree.rst](runs/t16_fabric_tree.rst)). The routed result of the new tree stage is not yet known.
 - The core merge's setup path (-0.300 ns) runs from channel 3's skid buffer across about 4 mm of strip. Holding the LLR windows between the reorder pairs moved the merges to the centre but overflowed global routing (run T13), so the closure stage repairs the path on the routed database.
 - The top's strip is sized for 43% against 54%. Four attempts at 54% are on record (T4, T8, T12), and the die-area goal is missed with it.
 - The scan stitch left the last partition's scan output net with the port's name, so the written netlist shows a second driver on `scan_out`. The stitch now renames that net, and the closure stage renames it on a database built before (not yet through a build from placement).
@@ -84,7 +84,7 @@ The project needs the machine's `signoff` command, which is its sign-off, OpenRO
 |---|---|
 | `make -j3 ci` | the test command: the model's self-test and the four-state reset simulation, both benches with coverage and mutants under `signoff`, both levels through placement with `signoff run --early` and the floorplan check |
 | `make channel-gds channel-abstract` | the partition through routing, ECO, final database, GDS and its views for the top (LEF, Liberty one corner a session, clock latency model) |
-| `make top-gds` | the top through its clock tree, routing, ECO, closure pass, final database and GDS |
+| `make top-gds` | the top through its clock tree, routing, ECO, closure pass, final database and GDS (`ROUTE_THREADS=14` gives the detailed router 14 threads, as in the release build) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on the partition and on the top (fed at points taken from its final grid), a comparison of those points with `signoff/ldm_top.sources.toml`, and the project's own checks and their bad inputs. Every step runs even after one has failed, a summary line per step follows, and make fails if any step failed |
 | `make handoff` | the hand-off views of both levels in `build/handoff` from the final databases: GDS, LEF, netlist, Liberty and SPEF at slow, typical and fast, the SDC of each mode, the partition's clock latency model and port budgets, and a `README.txt` with each file's source, the commit and the date |
 | `make reset-x`, `make channel-scan-shift top-scan-shift`, `make flat-timing hold-area final-checks` | the project's own checks, each also run on a bad input by `make own-check-cases` |
