@@ -44,14 +44,21 @@ proc detail_view {} {
 # incremental route end
 # The router keeps the report name only as a pointer to a string that is freed after the command, so
 # its congestion report can come out under a garbled name in the working folder. Such a file is moved
-# to the name that was asked for.
+# to the name that was asked for. File names are read as Latin-1 meanwhile, which maps each byte to one
+# character and back, because a garbled name is seldom valid UTF-8 and its rename then failed (run T17).
 proc end_incremental_route {report} {
-  set before [glob -nocomplain -tails -directory [pwd] *]
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  foreach name [glob -nocomplain -tails -directory [pwd] *] {
-    if {$name ni $before && ![regexp {^[[:print:]]+$} $name]} {
-      file rename -force -- [file join [pwd] $name] $report
+  set system [encoding system]
+  encoding system iso8859-1
+  try {
+    set before [glob -nocomplain -tails -directory [pwd] *]
+    global_route -end_incremental -allow_congestion -congestion_report_file $report
+    foreach name [glob -nocomplain -tails -directory [pwd] *] {
+      if {$name ni $before && ![regexp {^[\x20-\x7e]+$} $name]} {
+        file rename -force -- [file join [pwd] $name] $report
+      }
     }
+  } finally {
+    encoding system $system
   }
 }
 
