@@ -60,16 +60,25 @@ top-sources-check: $(top_sources)
 # sign-off
 # Every level from a clean checkout to GDS, then the judging steps in this order: the partition first,
 # since the top's run reads the partition's own verdict, then the project's own checks and their bad
-# inputs. A failed step does not stop the later ones, and make fails at the end.
+# inputs. The partition's run goes beside the top's build, which reads only the partition's views. A
+# failed step does not stop the later ones, and make fails at the end.
 .PHONY: signoff handoff own-checks channel-signoff top-signoff top-sources-check
 
 own_check_steps := reset-x channel-scan-shift top-scan-shift flat-timing hold-area final-checks
 own_case_steps := reset-x-cases scan-shift-cases own-checks-cases channel-check-cases
-signoff_steps := channel-signoff top-signoff top-sources-check $(own_check_steps) $(own_case_steps)
+signoff_steps := top-signoff top-sources-check $(own_check_steps) $(own_case_steps)
 
-signoff: channel-gds channel-abstract top-gds
-	@failed=""; \
-	summary=""; \
+signoff: channel-gds channel-abstract
+	@mkdir -p build; \
+	$(MAKE) --no-print-directory channel-signoff > build/channel_signoff.log 2>&1 & partition=$$!; \
+	$(MAKE) --no-print-directory top-gds; top=$$?; \
+	wait $$partition; partition=$$?; \
+	cat build/channel_signoff.log; \
+	if [ $$top -ne 0 ]; then echo "make signoff failed: top-gds"; exit 1; fi; \
+	failed=""; \
+	result=pass; \
+	if [ $$partition -ne 0 ]; then result=FAIL; failed=" channel-signoff"; fi; \
+	summary="$$(printf 'signoff step %-20s %s' channel-signoff $$result)\n"; \
 	for step in $(signoff_steps); do \
 	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed="$$failed $$step"; fi; \
 	  summary="$$summary$$(printf 'signoff step %-20s %s' $$step $$result)\n"; \
