@@ -325,3 +325,25 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - 75 router violations when stopped
      -
      - `fabric clock tree at the tree stage <t16_fabric_tree.rst>`_
+   * - P14
+     - ldm_channel
+     - release build, ``make signoff NUM_CORES=6 ROUTE_THREADS=14`` in a clean clone with an empty build folder (commit f5a0774)
+     - final database and views, bit-identical to run P12's
+     - +0.292 (P12's sign-off)
+     - 0
+     - +0.032 (P12's sign-off, fast)
+     - 0
+     - 0 router violations
+     - 678,570
+     - `release build from a clean checkout <t17_release_build.rst>`_
+   * - T17
+     - ldm_top
+     - release build, as P14 (commit 09179ab for the top's stages from the tree stage on)
+     - routing stage stopped in its second antenna round on a garbled report name, before writing its database; main detailed routing clean
+     - +0.136 (tree stage), +1.051 (global route)
+     - 0
+     - -0.028 (tree stage), +0.050 (global route)
+     - 0 after iterations (506 before)
+     - 0 router violations after iteration 15
+     -
+     - `release build from a clean checkout <t17_release_build.rst>`_
