@@ -45,7 +45,7 @@ Partition figures are from `signoff run` on run P11 (commit 5fac0ba, `make chann
 ## Open
 
 - The top is not signed off ([runs/t11_top_inner_pairs.rst](runs/t11_top_inner_pairs.rst)). Every failing check stands in [signoff/pending](signoff/pending) with its figure.
-- Clock tree. After routing, the top's own sinks came 0.83 ns later than the tree stage estimated and the partition pins 0.38 to 0.55 ns later, against allowances of 0.21 and 0.37 ns, so the top's sinks sit half a nanosecond behind the partitions, and channels 0 and 1 0.15 ns behind channels 2 and 3. Flat insertion reaches 5.563 ns and the skew with the derates 1.342 ns. The closure stage takes padding buffers out of the top's late branches and pads early ones and the early partition pins (run T14). The tree stage's allowances are set to run T11's measured lags for the next build, which has not run yet.
+- Clock tree. After routing, the top's own sinks came 0.83 ns later than the tree stage estimated and the partition pins 0.38 to 0.55 ns later, against allowances of 0.21 and 0.37 ns, so the top's sinks sit half a nanosecond behind the partitions, and channels 0 and 1 0.15 ns behind channels 2 and 3. Flat insertion reaches 5.563 ns and the skew with the derates 1.342 ns. The closure stage takes padding buffers out of the top's late branches and pads early ones and the early partition pins (run T14). The tree stage's allowances are now run T11's measured lags, and the routed lags of that tree are not yet measured, since the first build of it to finish detailed routing (run T17) stopped before writing its database.
 - Fabric clock. On run T11, four gated staging words of 24 registers each, spread over 1.1 mm, got a third level of tree and arrive 0.707 ns after the mean of the `hclk` port registers, and leaf nets of up to 1.8 mm give clock edges of up to 404 ps at typical. The tree stage now pads the earlier `hclk` branches to 0.45 ns short of the latest sink (207 buffers, the latest sink 0.434 ns after the mean on the stage's estimate), and the closure stage buffers the far sinks of the leaf nets whose edges the extraction shows over 0.2 ns at slow. Copies of the clock gates among their registers were tried at the tree stage and crowded the staging registers, so that detailed routing did not converge (run T16, [runs/t16_fabric_tree.rst](runs/t16_fabric_tree.rst)). The routed result of the new tree stage is not yet known.
 - The core merge's setup path (-0.300 ns) runs from channel 3's skid buffer across about 4 mm of strip. Holding the LLR windows between the reorder pairs moved the merges to the centre but overflowed global routing (run T13), so the closure stage repairs the path on the routed database.
 - The top's strip is sized for 43% against 54%. Four attempts at 54% are on record (T4, T8, T12), and the die-area goal is missed with it.
@@ -54,8 +54,8 @@ Partition figures are from `signoff run` on run P11 (commit 5fac0ba, `make chann
 - The scan shift simulation checks chain lengths and the data shifted, not the order of the flops against the listing, and runs without delays. On run T11's netlist it fails the eight `core_clk` chains, for the cause of the structure failure above.
 - Sign-off compares the partition's netlist with its RTL only with `scan_en` at 0, and 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P12).
 - The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
-- Since run T11's build, the stage scripts have gained the closure stage, shared procedures for the ECO's reroute and reports, the tree stage's new lag allowances, the stitch's net rename and shorter comments. Built again through the tree stage, they give partition P12's databases bit for bit and run T11's top placement with only the `scan_out` nets renamed (runs P13 and T15, [runs/t15_scripts_check.rst](runs/t15_scripts_check.rst)). Nothing of them has been routed, and the closure stage has run only up to its detailed routing (run T14).
-- Release 1.0 needs one `make signoff` from a clean checkout. It takes longer than the top's routing stage alone (3 h 20 min on eight threads), and has not been run.
+- Since run T11's build, the stage scripts have gained the closure stage, shared procedures for the ECO's reroute and reports, the tree stage's new lag allowances and fabric padding, the stitch's net rename and shorter comments. Built again from an empty folder, they give partition P12's final database and views bit for bit (run P14) and run T11's top placement with only the `scan_out` nets renamed (runs T15 and T17). The top's detailed routing on the new tree stage ended clean in about 70 minutes on 14 threads (run T17), but no routed database of these scripts exists yet, since that routing stage stopped before writing it. The ECO and the closure stage have not run on them, and the closure stage has never finished a run.
+- Release 1.0 needs one `make signoff` from a clean checkout. A release build started in a fresh clone with an empty build folder ([runs/t17_release_build.rst](runs/t17_release_build.rst)). Its partition is done, and its top's routing stage stopped on a congestion report written under a name that is not valid UTF-8, which the stage now handles. The build goes on from that stage, with the partition's sign-off beside the top's build. No figure in the table above comes from it yet.
 - The two demappers have about 20 lines of the same shape, and the partition's ECO still routes globally in full.
 
 ## Layout of the repository
