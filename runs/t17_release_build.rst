@@ -6,7 +6,7 @@ Runs P14 and T17 are one ``make signoff NUM_CORES=6 ROUTE_THREADS=14`` in a fres
 Partition P14
 -------------
 
-The partition's final database, its Liberty views at the three corners, its LEF and its clock latency model are bit-identical to those of run P12, so run P11's sign-off figures stand for the scripts of this build. The two GDS files have the same size and differ in 1,680 bytes, all of them inside the library and structure date records. The partition's own ``signoff run`` is a later step of the same ``make signoff``.
+The partition's final database, its Liberty views at the three corners, its LEF and its clock latency model are bit-identical to those of run P12, so run P11's sign-off figures stand for the scripts of this build. The two GDS files have the same size and differ in 1,680 bytes, all of them inside the library and structure date records. In the build's second part, ``make signoff`` ran the partition's ``signoff run signoff/ldm_channel.toml -j 8 --record`` beside the top's routing stage, with ``signoff`` 1.6d: SIGNOFF PASS, 28 checks passed (DRC 52 minutes, LVS 22 minutes) and six not applicable. The build was stopped in the top's routing stage after that run, so ``make signoff`` runs it again when the build goes on.
 
 Top T17
 -------

@@ -55,7 +55,7 @@ Partition figures are from `signoff run` on run P11 (commit 5fac0ba, `make chann
 - Sign-off compares the partition's netlist with its RTL only with `scan_en` at 0, and 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P12).
 - The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
 - Since run T11's build, the stage scripts have gained the closure stage, shared procedures for the ECO's reroute and reports, the tree stage's new lag allowances and fabric padding, the stitch's net rename and shorter comments. Built again from an empty folder, they give partition P12's final database and views bit for bit (run P14) and run T11's top placement with only the `scan_out` nets renamed (runs T15 and T17). The top's detailed routing on the new tree stage ended clean in about 70 minutes on 14 threads (run T17), but no routed database of these scripts exists yet, since that routing stage stopped before writing it. The ECO and the closure stage have not run on them, and the closure stage has never finished a run.
-- Release 1.0 needs one `make signoff` from a clean checkout. A release build started in a fresh clone with an empty build folder ([runs/t17_release_build.rst](runs/t17_release_build.rst)). Its partition is done, and its top's routing stage stopped on a congestion report written under a name that is not valid UTF-8, which the stage now handles. The build goes on from that stage, with the partition's sign-off beside the top's build. No figure in the table above comes from it yet.
+- Release 1.0 needs one `make signoff` from a clean checkout. A release build started in a fresh clone with an empty build folder ([runs/t17_release_build.rst](runs/t17_release_build.rst)). Its partition is done and gives SIGNOFF PASS again (run P14), and its top's routing stage stopped on a congestion report written under a name that is not valid UTF-8, which the stage now handles. The build goes on from that stage, with the partition's sign-off beside the top's build. No figure in the table above comes from it yet.
 - The two demappers have about 20 lines of the same shape, and the partition's ECO still routes globally in full.
 
 ## Layout of the repository
