@@ -55,7 +55,7 @@ Partition figures are from `signoff run` on run P11 (commit 5fac0ba, `make chann
 - Sign-off compares the partition's netlist with its RTL only with `scan_en` at 0, and 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P12).
 - The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
 - Since run T11's build, the stage scripts have gained the closure stage, shared procedures for the ECO's reroute and reports, the tree stage's new lag allowances and fabric padding, the stitch's net rename and shorter comments. Built again from an empty folder, they give partition P12's final database and views bit for bit (run P14) and run T11's top placement with only the `scan_out` nets renamed (runs T15 and T17). The top's detailed routing on the new tree stage ended clean in about 70 minutes on 14 threads (run T17), but no routed database of these scripts exists yet, since that routing stage stopped before writing it. The ECO and the closure stage have not run on them, and the closure stage has never finished a run.
-- Release 1.0 needs one `make signoff` from a clean checkout. A release build started in a fresh clone with an empty build folder ([runs/t17_release_build.rst](runs/t17_release_build.rst)). Its partition is done and gives SIGNOFF PASS again (run P14), and its top's routing stage stopped on a congestion report written under a name that is not valid UTF-8, which the stage now handles. The build goes on from that stage, with the partition's sign-off beside the top's build. No figure in the table above comes from it yet.
+- Release build (runs P14 and T17, `make signoff NUM_CORES=6 ROUTE_THREADS=14` in a clean clone, scripts of commit bb23c42) ran to the end. Partition: SIGNOFF PASS (28 passed, 6 not applicable). Top: SIGNOFF FAIL on one stale pending row only (structure now passes, so its row is removed), open on slack (setup +0.015 ns, hold -0.331 ns at slow and -0.308 ns at fast, 22 to 48 endpoints, the worst a scan hop between `hclk` staging words after the closure stage's far-sink clock buffers), clocks (`hclk` port registers 0.656 ns after the mean, clock pin slew 432 ps at typical on 33 pins), electrical (2 slew and 5 capacitance pins, the worst 461 fF) and the die goal. Routing, DRC, LVS, equivalence, IR drop and the benches pass. Own checks: scan shift of both levels, four-state reset, hold area, floorplan checks and every bad-input case pass; flat timing fails on the hold above, insertion 5.214 ns (the top's own sinks) and skew with the derates 0.962 ns, with the latency model within 54 ps; `top-sources-check` fails because the committed feed points are not yet those of this grid. The table above still shows run T11 and is to be replaced by these figures. Release 1.0 is not yet declared.
 - The two demappers have about 20 lines of the same shape, and the partition's ECO still routes globally in full.
 
 ## Layout of the repository
