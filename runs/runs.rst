@@ -338,12 +338,12 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - `release build from a clean checkout <t17_release_build.rst>`_
    * - T17
      - ldm_top
-     - release build, as P14 (commit 09179ab for the top's stages from the tree stage on)
-     - routing stage stopped in its second antenna round on a garbled report name, before writing its database; main detailed routing clean
-     - +0.136 (tree stage), +1.051 (global route)
+     - release build, as P14 (commit 09179ab for the top's stages from the tree stage on, commit bb23c42 from the routing stage on)
+     - sign-off: SIGNOFF FAIL (slack, clocks, electrical, die goal); routing, ECO, closure pass, final database and GDS
+     - +0.015 (sign-off; routed -1.083, ECO -0.225)
      - 0
-     - -0.028 (tree stage), +0.050 (global route)
+     - -0.331 (sign-off, slow; ECO +0.174)
      - 0 after iterations (506 before)
-     - 0 router violations after iteration 15
-     -
+     - 0 router violations, DRC and LVS clean
+     - 914,290
      - `release build from a clean checkout <t17_release_build.rst>`_

@@ -30,3 +30,59 @@ Detailed routing on 14 threads followed run T11's course (violations after each 
 The incremental global route had written its congestion report under a garbled name in the working folder, as the router does (it keeps only a pointer to the name of an earlier call). The stage moves such a file to the report's name, but this name (bytes 90 08 E8 50 9D 55) is not valid UTF-8, and Tcl read it from the folder in a form that no longer named the file. The procedure now reads file names as Latin-1, which maps each byte to one character and back. A stub of the global route that writes a file under those bytes showed the file renamed and the encoding restored. The garbled file was removed from the clone, and the routing stage runs again in the next part of the build. The log of the stopped stage was overwritten by the new one, so the figures above are those printed while it ran.
 
 ``make signoff`` now runs the partition's sign-off beside the top's build, which reads only the partition's views. With that, the rest of the build (routing, ECO, closure, final database, both sign-off runs and the project's own checks) is estimated at about six hours.
+
+Routed top, ECO and closure pass
+--------------------------------
+
+The routing stage ran again from the start, routed clean after its iterations and passed both antenna rounds. On its extraction it read setup -1.083 ns at slow and hold -0.052 ns at fast. The routed clock lags were larger than the tree stage's allowances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks (slow, extracted)
+     - first / mean / last (ns)
+   * - partition ``core_clk`` pins
+     - 3.017, 3.017, 2.838, 2.829 (channels 0 to 3)
+   * - the top's own ``core_clk`` sinks
+     - 4.229 / 4.428 / 4.688
+   * - ``hclk`` sinks
+     - 2.209 / 2.330 / 2.726
+
+228 clock pins saw edges over 0.2 ns at slow. The ECO left the root segment as built (the partitions' mean insertion read 4.573 ns against 4.6), put 512 buffers ahead of early top branches, resized 29 cells for setup and added 579 hold buffers, and routed 5,161 nets again. Its first open-net round found 3 h-tree nets open, the second none. On its extraction it read setup -0.225 ns and hold +0.174 ns in ``func`` at slow, and hold +0.043 ns at fast.
+
+The closure pass then finished for the first time. It took 8 padding buffers out of late top branches (target 4.780 ns), padded the partition pins (one and two buffers, pins then 3.114, 3.132, 2.978, 2.949 ns) and 386 early top branches, and left ``hclk`` unpadded (sinks 2.097 / 2.225 / 2.688 ns, within 0.5 ns of their mean). It put 113 buffers at the far sinks of 57 clock nets with slow edges, resized 6 drivers, added 2 hold buffers and routed 3,407 nets again, with detailed routing down to 0 violations.
+
+.. code-block:: text
+
+    closure, func_slow: setup wns 0.015 hold wns -0.331
+    closure, func_fast: hold wns -0.308
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/ldm_top.toml -j 8 --record`` gave SIGNOFF FAIL. The only check that failed outright was the stale pending row of ``structure``, since the second drivers of ``scan_out`` were gone, so the row was removed. The open checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup +0.015 ns at slow; hold -0.331 ns at slow, -0.325 ns at typical, -0.308 ns at fast (22, 30 and 48 endpoints). The worst is the scan hop from ``u_ahb_regs.gen_staging[1].gen_cfg_word[6].word_value[1]`` to ``gen_staging[2].gen_cfg_word[10].word_value[3]``
+   * - clocks
+     - ``hclk`` port registers 0.656 ns after their mean against 0.6 (the clock pin of ``gen_staging[2].gen_cfg_word[10]`` at 2.923 ns against a mean of 2.267 ns, 6 of 3,205 registers); clock pin edges of 432 ps at typical against 150 on 33 of 7,863 pins, the worst at ``u_enh_merge.gen_skid[0].gen_entry[1].entry_value[46]``
+   * - electrical
+     - 2 slew pins (``wire24063/A`` at 3.014 ns against 2.507) and 5 capacitance pins (``place18747/X`` at 461 fF, ``place17094/X`` at 375 fF, against 300)
+   * - goals
+     - die 16,059,835 um2 against 15,610,000
+
+Routing, DRC, LVS, antennas, equivalence, IR drop, the benches on RTL and netlist, coverage and mutants passed. Cell area 914,290 um2, wire 5.265 m, power 134 mW.
+
+The closure pass's hold repair ran on estimates for the nets it had just added. The late capture clock of the worst hop (0.656 ns after the ``hclk`` mean, where the closure pass had seen its latest sink 0.463 ns after the mean) points at the far-sink buffers, whose routed wires were longer than their estimates. A timing ECO on the closure pass's own extraction now follows the closure pass (``flow/ldm_top/timing_eco.tcl``): it pads the earlier ``hclk`` branches, upsizes the leaf buffers whose registers still see slow edges, repairs slew and capacitance from the extraction's report, and repairs setup and hold to 50 ps in both modes.
+
+Project's own checks
+--------------------
+
+Both scan shift simulations, the four-state reset simulation, the hold-area check, the floorplan checks and every bad-input case passed. ``make flat-timing`` failed on hold (-0.331 ns at slow, -0.308 ns at fast, in ``func`` and ``shift``), on insertion (5.214 ns, 5.475 ns late, at a ``u_enh_merge`` skid register) and on skew (0.962 ns with the derates). The partitions' mean sinks were 4.798, 4.812, 4.864 and 4.906 ns, the top's own sinks 4.603 / 4.739 / 5.214 ns and the 256x32 clock pins 4.722 to 4.852 ns at slow, and the latency model stayed within 54 ps of flat insertion at every instance. ``top-sources-check`` failed, since the committed feed points were those of an earlier grid.
+
+The build's logs and reports were lost with the machine they ran on, so the figures above are those kept when the run ended.

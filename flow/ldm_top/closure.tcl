@@ -191,42 +191,7 @@ foreach name [dict keys $slow_nets] {
 puts "closure: [dict size $slow_nets] clock nets with edges over 0.2 ns at slow, $split buffers at their far sinks"
 
 # slew and capacitance on the extraction
-# repair_design judges nets by its own estimates, on which a detoured route is short, so the misses of
-# the extraction are taken from the report. A cell driver takes the next size of its family. A
-# partition output, whose model has a weak driver, or a cell without a larger size gets a buffer at its
-# pin. Each such net is routed again.
-set electrical [open $build/reports/closure_before.rpt]
-set drivers {}
-foreach line [split [read $electrical] \n] {
-  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-  }
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
-  dict set drivers [get_full_name $driver] $driver
-}
-close $electrical
-dict for {name driver} $drivers {
-  set inst [[sta::sta_to_db_pin $driver] getInst]
-  set master [[$inst getMaster] getName]
-  if {![[$inst getMaster] isBlock] && [regexp {^(.*_)(\d+)$} $master -> family size]} {
-    set resized 0
-    foreach larger [list [expr {$size * 2}] [expr {$size * 4}]] {
-      if {[llength [get_lib_cells -quiet */$family$larger]] && [replace_cell [get_cells -of_objects $driver] $family$larger]} {
-        puts "closure: $name from $master to $family$larger"
-        set resized 1
-        break
-      }
-    }
-    if {$resized} continue
-  }
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
-  set step [expr {[[$inst getMaster] isBlock] ? -10.0 : 0.0}]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $driver]] \
-    -buffer_name electrical_buffer -net_name electrical_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + $step}]]
-  puts "closure: buffer at $name"
-}
+repair_extracted_electrical $build/reports/closure_before.rpt closure
 
 # repair
 # Hold is repaired only to 0.03 ns here, since the ECO already took every endpoint to its margin and

@@ -207,3 +207,68 @@ proc routed_repair_setup {block} {
     set net
   }]
 }
+
+# slew and capacitance misses of the extraction
+# repair_design judges nets by its own estimates, on which a detoured route is short, so the misses of
+# the extraction are taken from the report. A cell driver takes the next size of its family. A
+# partition output, whose model has a weak driver, or a cell without a larger size gets a buffer at its
+# pin. Each such net is routed again.
+proc repair_extracted_electrical {report stage} {
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set drivers {}
+  set ports {}
+  set violators 0
+  foreach line $lines {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    incr violators
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      error "$report: unparsed violator line: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$pin ne ""} {
+      set net [get_nets -of_objects $pin]
+    } else {
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "$report: $name is neither a pin nor a port"
+      }
+      set net [get_nets [string map {[ \\[ ] \\]} [[$bterm getNet] getName]]]
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver ne ""} {
+      dict set drivers [get_full_name $driver] $driver
+    } else {
+      dict set ports [get_full_name $net] $net
+    }
+  }
+  puts "$stage: $violators electrical violators on [dict size $drivers] cell drivers and [dict size $ports] nets from ports"
+  dict for {name driver} $drivers {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock] && [regexp {^(.*_)(\d+)$} $master -> family size]} {
+      set resized 0
+      foreach larger [list [expr {$size * 2}] [expr {$size * 4}]] {
+        if {[llength [get_lib_cells -quiet */$family$larger]] && [replace_cell [get_cells -of_objects $driver] $family$larger]} {
+          puts "$stage: $name from $master to $family$larger"
+          set resized 1
+          break
+        }
+      }
+      if {$resized} continue
+    }
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    set step [expr {[[$inst getMaster] isBlock] ? -10.0 : 0.0}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $driver]] \
+      -buffer_name electrical_buffer -net_name electrical_net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0 + $step}]]
+    puts "$stage: buffer at $name"
+  }
+  # A net from an input port is judged against the port's driving cell and left to repair_design.
+  dict for {name net} $ports {
+    puts "$stage: net $name is driven by a port, left as it is"
+  }
+}

@@ -1,0 +1,91 @@
+source flow/ldm_top/setup.tcl
+source flow/layout_procs.tcl
+source flow/ldm_top/route_procs.tcl
+read_scene_libraries
+read_db $build/closure.odb
+set_dont_use $never_added
+set_max_fanout 8 [current_design]
+file mkdir $build/reports
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# parasitics of the closure pass's own extraction
+# The closure pass judges its clock buffers and repairs on estimates for the nets that it adds, and its
+# hold repair missed by up to 0.33 ns once they were routed (run T17). This pass repairs what the
+# extraction of the routed result shows.
+read_scenes $build/closure
+report_worst_slack -max > $build/reports/timing_eco_before.rpt
+report_worst_slack -min >> $build/reports/timing_eco_before.rpt
+report_check_types -max_slew -max_capacitance -violators >> $build/reports/timing_eco_before.rpt
+
+routed_repair_setup $block
+set before [snapshot_nets $block]
+set guides [save_guides $block]
+routing_view
+global_route -start_incremental
+timing_view
+
+# fabric clock port registers
+# Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival, so the earlier
+# hclk branches are padded up to half a nanosecond short of the latest sink.
+source flow/clock_procs.tcl
+set fabric_paths [tree_paths [$block findNet hclk]]
+set fabric_sinks [lmap name [dict keys $fabric_paths] { get_pins $name }]
+set fabric_before [arrival_figures $fabric_sinks slow]
+set fabric_target [expr {[lindex $fabric_before 2] - 0.5}]
+set pads {}
+if {[lindex $fabric_before 2] - [lindex $fabric_before 1] > 0.5} {
+  pad_early_branches $fabric_paths $fabric_target sg13g2_buf_2 0.12
+}
+puts [format "timing_eco: hclk sinks %.3f %.3f %.3f ns at slow, %d padding buffers to %.3f ns, then %.3f %.3f %.3f ns" \
+  {*}$fabric_before [llength $pads] $fabric_target {*}[arrival_figures $fabric_sinks slow]]
+
+# slow clock edges
+# A leaf buffer whose registers still see edges over 0.2 ns at slow takes the next size. The h-tree
+# buffers ahead of the partition pins are left alone, since they set the partitions' insertion.
+set slow_drivers {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.2} continue
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver ne ""} {
+    dict set slow_drivers [get_full_name $driver] $driver
+  }
+}
+set upsized 0
+dict for {name driver} $slow_drivers {
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  set master [[$inst getMaster] getName]
+  set feeds_partition 0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "core_clk"} {
+      set feeds_partition 1
+    }
+  }
+  if {$feeds_partition || ![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} {
+    puts "timing_eco: $name ($master) left as it is"
+    continue
+  }
+  replace_cell [get_cells -of_objects $driver] sg13g2_buf_[expr {$size * 2}]
+  incr upsized
+}
+puts "timing_eco: [dict size $slow_drivers] clock drivers with edges over 0.2 ns at slow, $upsized upsized"
+
+# slew and capacitance on the extraction
+repair_extracted_electrical $build/reports/timing_eco_before.rpt timing_eco
+
+# repair
+# Setup is repaired in mode func and hold in both modes, as in the ECO, each to 50 ps, which covers
+# the gap between the flow's extraction and sign-off's.
+remove_fillers
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement
+
+# reroute what changed
+reroute_changed $block $before $guides timing_eco
+
+write_db $build/timing_eco.odb
+
+# reports on the same extraction as sign-off's
+routed_reports $block timing_eco

@@ -84,7 +84,7 @@ The project needs the machine's `signoff` command, which is its sign-off, OpenRO
 |---|---|
 | `make -j3 ci` | the test command: the model's self-test and the four-state reset simulation, both benches with coverage and mutants under `signoff`, both levels through placement with `signoff run --early` and the floorplan check |
 | `make channel-gds channel-abstract` | the partition through routing, ECO, final database, GDS and its views for the top (LEF, Liberty one corner a session, clock latency model) |
-| `make top-gds` | the top through its clock tree, routing, ECO, closure pass, final database and GDS (`ROUTE_THREADS=14` gives the detailed router 14 threads, as in the release build) |
+| `make top-gds` | the top through its clock tree, routing, ECO, closure pass, timing ECO, final database and GDS (`ROUTE_THREADS=14` gives the detailed router 14 threads, as in the release build) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on the partition (beside the top's build) and on the top (fed at points taken from its final grid), a comparison of those points with `signoff/ldm_top.sources.toml`, and the project's own checks and their bad inputs. Every step runs even after one has failed, a summary line per step follows, and make fails if any step failed |
 | `make handoff` | the hand-off views of both levels in `build/handoff` from the final databases: GDS, LEF, netlist, Liberty and SPEF at slow, typical and fast, the SDC of each mode, the partition's clock latency model and port budgets, and a `README.txt` with each file's source, the commit and the date |
 | `make reset-x`, `make channel-scan-shift top-scan-shift`, `make flat-timing hold-area final-checks` | the project's own checks, each also run on a bad input by `make own-check-cases` |
