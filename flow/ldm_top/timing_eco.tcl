@@ -41,8 +41,9 @@ puts [format "timing_eco: hclk sinks %.3f %.3f %.3f ns at slow, %d padding buffe
   {*}$fabric_before [llength $pads] $fabric_target {*}[arrival_figures $fabric_sinks slow]]
 
 # slow clock edges
-# A leaf buffer whose registers still see edges over 0.2 ns at slow takes the next size. The h-tree
-# buffers ahead of the partition pins are left alone, since they set the partitions' insertion.
+# A leaf buffer whose registers still see edges over 0.2 ns at slow takes the next size, and a clock
+# gate, which comes in one size only, gets a large buffer at its output. The h-tree buffers ahead of
+# the partition pins are left alone, since they set the partitions' insertion.
 set slow_drivers {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= 0.2} continue
@@ -52,14 +53,22 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set upsized 0
+set gate_buffers 0
 dict for {name driver} $slow_drivers {
   set inst [[sta::sta_to_db_pin $driver] getInst]
   set master [[$inst getMaster] getName]
   set feeds_partition 0
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+  foreach iterm [[[sta::sta_to_db_pin $driver] getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "core_clk"} {
       set feeds_partition 1
     }
+  }
+  if {!$feeds_partition && [string match *lgcp* $master]} {
+    set location [lmap c [$inst getLocation] { expr {$c / double($dbu)} }]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_full_name [get_nets -of_objects $driver]] \
+      -buffer_name clock_gate_buffer -net_name clock_gate_net -location $location
+    incr gate_buffers
+    continue
   }
   if {$feeds_partition || ![regexp {^sg13g2_buf_(\d+)$} $master -> size] || $size >= 16} {
     puts "timing_eco: $name ($master) left as it is"
@@ -68,7 +77,8 @@ dict for {name driver} $slow_drivers {
   replace_cell [get_cells -of_objects $driver] sg13g2_buf_[expr {$size * 2}]
   incr upsized
 }
-puts "timing_eco: [dict size $slow_drivers] clock drivers with edges over 0.2 ns at slow, $upsized upsized"
+puts "timing_eco: [dict size $slow_drivers] clock drivers with edges over 0.2 ns at slow, $upsized upsized,\
+  $gate_buffers clock gates buffered"
 
 # slew and capacitance on the extraction
 repair_extracted_electrical $build/reports/timing_eco_before.rpt timing_eco
