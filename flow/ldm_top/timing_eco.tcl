@@ -25,20 +25,7 @@ routing_view
 global_route -start_incremental
 timing_view
 
-# fabric clock port registers
-# Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival, so the earlier
-# hclk branches are padded up to half a nanosecond short of the latest sink.
 source flow/clock_procs.tcl
-set fabric_paths [tree_paths [$block findNet hclk]]
-set fabric_sinks [lmap name [dict keys $fabric_paths] { get_pins $name }]
-set fabric_before [arrival_figures $fabric_sinks slow]
-set fabric_target [expr {[lindex $fabric_before 2] - 0.5}]
-set pads {}
-if {[lindex $fabric_before 2] - [lindex $fabric_before 1] > 0.5} {
-  pad_early_branches $fabric_paths $fabric_target sg13g2_buf_2 0.12
-}
-puts [format "timing_eco: hclk sinks %.3f %.3f %.3f ns at slow, %d padding buffers to %.3f ns, then %.3f %.3f %.3f ns" \
-  {*}$fabric_before [llength $pads] $fabric_target {*}[arrival_figures $fabric_sinks slow]]
 
 # slow clock edges
 # A leaf buffer whose registers still see edges over 0.2 ns at slow takes the next size, and a clock
@@ -52,6 +39,24 @@ foreach pin [all_registers -clock_pins] {
     dict set slow_drivers [get_full_name $driver] $driver
   }
 }
+
+# The top's own sinks more than 0.2 ns after the partitions' mean sink are treated alike, since their
+# leaf nets are the long ones.
+set channels [instances_of ldm_channel]
+set target [expr {[pin_arrival slow] + [dict get [read_latency_model slow] mean]}]
+set top_tap_net [$block findNet clock_top_tap]
+set late_sinks 0
+foreach name [dict keys [tree_paths $top_tap_net [list [[$top_tap_net getFirstOutput] getInst]]]] {
+  set pin [get_pins $name]
+  if {[clock_arrival $pin slow] <= $target + 0.2} continue
+  incr late_sinks
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver ne ""} {
+    dict set slow_drivers [get_full_name $driver] $driver
+  }
+}
+puts [format "timing_eco: %d top sinks over %.3f ns at slow" $late_sinks [expr {$target + 0.2}]]
+
 set upsized 0
 set gate_buffers 0
 dict for {name driver} $slow_drivers {
@@ -77,8 +82,23 @@ dict for {name driver} $slow_drivers {
   replace_cell [get_cells -of_objects $driver] sg13g2_buf_[expr {$size * 2}]
   incr upsized
 }
-puts "timing_eco: [dict size $slow_drivers] clock drivers with edges over 0.2 ns at slow, $upsized upsized,\
+puts "timing_eco: [dict size $slow_drivers] clock drivers of slow edges or late top sinks, $upsized upsized,\
   $gate_buffers clock gates buffered"
+
+# fabric clock port registers
+# Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival, so the earlier
+# hclk branches are padded up to half a nanosecond short of the latest sink, after the clock gate
+# buffers above.
+set fabric_paths [tree_paths [$block findNet hclk]]
+set fabric_sinks [lmap name [dict keys $fabric_paths] { get_pins $name }]
+set fabric_before [arrival_figures $fabric_sinks slow]
+set fabric_target [expr {[lindex $fabric_before 2] - 0.5}]
+set pads {}
+if {[lindex $fabric_before 2] - [lindex $fabric_before 1] > 0.5} {
+  pad_early_branches $fabric_paths $fabric_target sg13g2_buf_2 0.12
+}
+puts [format "timing_eco: hclk sinks %.3f %.3f %.3f ns at slow, %d padding buffers to %.3f ns, then %.3f %.3f %.3f ns" \
+  {*}$fabric_before [llength $pads] $fabric_target {*}[arrival_figures $fabric_sinks slow]]
 
 # slew and capacitance on the extraction
 repair_extracted_electrical $build/reports/timing_eco_before.rpt timing_eco
