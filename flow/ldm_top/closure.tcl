@@ -111,43 +111,14 @@ routing_view
 global_route -start_incremental
 timing_view
 
-sta::worst_slack_cmd max
-foreach channel $channels time $pin_times {
-  set cells [expr {round(($latest_pin - $time) / $pad_delay)}]
-  if {$cells > 0} {
-    lassign [centre_of [list [get_pins [$channel getName]/core_clk]]] x y
-    chain_ahead [list [get_pins [$channel getName]/core_clk]] $cells $pad_cell [list $x [expr {$y - 10.0}]]
-  }
-  puts [format "closure: %s pin at %.3f ns, %d padding buffers" [$channel getName] $time $cells]
-}
-set target [expr {[pin_arrival slow] + $model_mean}]
-set top_paths [tree_paths $top_tap_net [list [[$top_tap_net getFirstOutput] getInst]]]
-pad_early_branches $top_paths $target $pad_cell $pad_delay
-set top_sinks [lmap name [dict keys $top_paths] { get_pins $name }]
-puts [format "closure: %d padding buffers in, top sinks %.3f %.3f %.3f ns at slow, partitions' mean sink %.3f ns" \
-  [llength $pads] {*}[arrival_figures $top_sinks slow] $target]
-
-# fabric clock port registers
-# Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival. Where the
-# latest fabric sink is more than 0.5 ns after the mean on the extraction, the earlier branches are
-# padded up to half a nanosecond short of the latest sink.
-set fabric_paths [tree_paths [$block findNet hclk]]
-set fabric_sinks [lmap name [dict keys $fabric_paths] { get_pins $name }]
-set fabric_before [arrival_figures $fabric_sinks slow]
-set fabric_target [expr {[lindex $fabric_before 2] - 0.5}]
-set pads {}
-if {[lindex $fabric_before 2] - [lindex $fabric_before 1] > 0.5} {
-  pad_early_branches $fabric_paths $fabric_target $pad_cell $pad_delay
-}
-puts [format "closure: hclk sinks %.3f %.3f %.3f ns at slow, %d padding buffers to %.3f ns, then %.3f %.3f %.3f ns" \
-  {*}$fabric_before [llength $pads] $fabric_target {*}[arrival_figures $fabric_sinks slow]]
-
 # slow clock edges
 # Sign-off allows 150 ps at a clock pin at typical, about 0.2 ns at slow. Some leaf nets reach
 # registers up to 1.8 mm apart, so the sinks of such a net are grouped within 150 um, and every group
 # but the one nearest the driver gets a buffer of its own. A buffer more than 300 um from the driver
 # goes halfway along the wire, because one among the far sinks left the whole wire ahead of it, and
-# its sinks came 0.4 ns after the rest of their clock (run T16).
+# its sinks came 0.4 ns after the rest of their clock (run T16). The buffers go in ahead of the
+# padding below, so that it sees them. Run T17 padded first, and sign-off then found its latest hclk
+# sink 0.235 ns later than the padding had judged it.
 set slow_nets {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > 0.2} {
@@ -189,6 +160,37 @@ foreach name [dict keys $slow_nets] {
   }
 }
 puts "closure: [dict size $slow_nets] clock nets with edges over 0.2 ns at slow, $split buffers at their far sinks"
+
+sta::worst_slack_cmd max
+foreach channel $channels time $pin_times {
+  set cells [expr {round(($latest_pin - $time) / $pad_delay)}]
+  if {$cells > 0} {
+    lassign [centre_of [list [get_pins [$channel getName]/core_clk]]] x y
+    chain_ahead [list [get_pins [$channel getName]/core_clk]] $cells $pad_cell [list $x [expr {$y - 10.0}]]
+  }
+  puts [format "closure: %s pin at %.3f ns, %d padding buffers" [$channel getName] $time $cells]
+}
+set target [expr {[pin_arrival slow] + $model_mean}]
+set top_paths [tree_paths $top_tap_net [list [[$top_tap_net getFirstOutput] getInst]]]
+pad_early_branches $top_paths $target $pad_cell $pad_delay
+set top_sinks [lmap name [dict keys $top_paths] { get_pins $name }]
+puts [format "closure: %d padding buffers in, top sinks %.3f %.3f %.3f ns at slow, partitions' mean sink %.3f ns" \
+  [llength $pads] {*}[arrival_figures $top_sinks slow] $target]
+
+# fabric clock port registers
+# Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival. Where the
+# latest fabric sink is more than 0.5 ns after the mean on the extraction, the earlier branches are
+# padded up to half a nanosecond short of the latest sink.
+set fabric_paths [tree_paths [$block findNet hclk]]
+set fabric_sinks [lmap name [dict keys $fabric_paths] { get_pins $name }]
+set fabric_before [arrival_figures $fabric_sinks slow]
+set fabric_target [expr {[lindex $fabric_before 2] - 0.5}]
+set pads {}
+if {[lindex $fabric_before 2] - [lindex $fabric_before 1] > 0.5} {
+  pad_early_branches $fabric_paths $fabric_target $pad_cell $pad_delay
+}
+puts [format "closure: hclk sinks %.3f %.3f %.3f ns at slow, %d padding buffers to %.3f ns, then %.3f %.3f %.3f ns" \
+  {*}$fabric_before [llength $pads] $fabric_target {*}[arrival_figures $fabric_sinks slow]]
 
 # slew and capacitance on the extraction
 repair_extracted_electrical $build/reports/closure_before.rpt closure
