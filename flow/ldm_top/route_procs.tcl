@@ -220,10 +220,18 @@ proc repair_extracted_electrical {report stage} {
   set drivers {}
   set ports {}
   set violators 0
+  set fanout 0
+  set section ""
   foreach line $lines {
+    if {[regexp {^max (slew|capacitance|fanout)$} $line -> section]} continue
     if {![string match "*(VIOLATED)*" $line]} continue
+    # Fanout is held by repair_design, and sign-off's fanout limit is not the flow's.
+    if {$section eq "fanout"} {
+      incr fanout
+      continue
+    }
     incr violators
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    if {$section eq "" || ![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
       error "$report: unparsed violator line: $line"
     }
     set pin [get_pins -quiet $name]
@@ -246,7 +254,8 @@ proc repair_extracted_electrical {report stage} {
       dict set ports [get_full_name $net] $net
     }
   }
-  puts "$stage: $violators electrical violators on [dict size $drivers] cell drivers and [dict size $ports] nets from ports"
+  puts "$stage: $violators slew and capacitance violators on [dict size $drivers] cell drivers and [dict size $ports] nets\
+    from ports, $fanout fanout violators left to repair_design"
   dict for {name driver} $drivers {
     set inst [[sta::sta_to_db_pin $driver] getInst]
     set master [[$inst getMaster] getName]
