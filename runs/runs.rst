@@ -347,3 +347,25 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - 0 router violations, DRC and LVS clean
      - 914,290
      - `release build from a clean checkout <t17_release_build.rst>`_
+   * - P15
+     - ldm_channel
+     - ``make signoff NUM_CORES=6 ROUTE_THREADS=14`` in a clean clone on a new machine (commit 3802bee for the partition)
+     - sign-off: SIGNOFF PASS; latency model and sign-off figures those of run P12
+     - +0.292
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 678,570
+     - `second build from a clean checkout <t18_timing_eco.rst>`_
+   * - T18
+     - ldm_top
+     - as P15, the top's stages on commit 3b47b9d (timing ECO after the closure pass)
+     - closure pass; identical to run T17 up to the ECO
+     - -0.225 (ECO)
+     -
+     - +0.174 (ECO, slow), +0.043 (ECO, fast)
+     - 0 after iterations (506 before)
+     - 0 router violations after the ECO
+     -
+     - `second build from a clean checkout <t18_timing_eco.rst>`_

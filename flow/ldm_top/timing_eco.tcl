@@ -57,6 +57,24 @@ foreach name [dict keys [tree_paths $top_tap_net [list [[$top_tap_net getFirstOu
 }
 puts [format "timing_eco: %d top sinks over %.3f ns at slow" $late_sinks [expr {$target + 0.2}]]
 
+# Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival, so the hclk
+# sinks more than 0.45 ns after the mean are treated alike. Padding the earlier branches instead took
+# 329 buffers among the staging registers, and detailed routing then stalled at about 120 shorts
+# (run T18).
+set fabric_sinks [lmap name [dict keys [tree_paths [$block findNet hclk]]] { get_pins $name }]
+set fabric_before [arrival_figures $fabric_sinks slow]
+set late_sinks 0
+foreach pin $fabric_sinks {
+  if {[clock_arrival $pin slow] <= [lindex $fabric_before 1] + 0.45} continue
+  incr late_sinks
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver ne ""} {
+    dict set slow_drivers [get_full_name $driver] $driver
+  }
+}
+puts [format "timing_eco: hclk sinks %.3f %.3f %.3f ns at slow, %d over %.3f ns" {*}$fabric_before $late_sinks \
+  [expr {[lindex $fabric_before 1] + 0.45}]]
+
 set upsized 0
 set gate_buffers 0
 dict for {name driver} $slow_drivers {
@@ -82,23 +100,9 @@ dict for {name driver} $slow_drivers {
   replace_cell [get_cells -of_objects $driver] sg13g2_buf_[expr {$size * 2}]
   incr upsized
 }
-puts "timing_eco: [dict size $slow_drivers] clock drivers of slow edges or late top sinks, $upsized upsized,\
+puts "timing_eco: [dict size $slow_drivers] clock drivers of slow edges or late sinks, $upsized upsized,\
   $gate_buffers clock gates buffered"
-
-# fabric clock port registers
-# Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival, so the earlier
-# hclk branches are padded up to half a nanosecond short of the latest sink, after the clock gate
-# buffers above.
-set fabric_paths [tree_paths [$block findNet hclk]]
-set fabric_sinks [lmap name [dict keys $fabric_paths] { get_pins $name }]
-set fabric_before [arrival_figures $fabric_sinks slow]
-set fabric_target [expr {[lindex $fabric_before 2] - 0.5}]
-set pads {}
-if {[lindex $fabric_before 2] - [lindex $fabric_before 1] > 0.5} {
-  pad_early_branches $fabric_paths $fabric_target sg13g2_buf_2 0.12
-}
-puts [format "timing_eco: hclk sinks %.3f %.3f %.3f ns at slow, %d padding buffers to %.3f ns, then %.3f %.3f %.3f ns" \
-  {*}$fabric_before [llength $pads] $fabric_target {*}[arrival_figures $fabric_sinks slow]]
+puts [format "timing_eco: hclk sinks then %.3f %.3f %.3f ns at slow" {*}[arrival_figures $fabric_sinks slow]]
 
 # slew and capacitance on the extraction
 repair_extracted_electrical $build/reports/timing_eco_before.rpt timing_eco
