@@ -23,3 +23,70 @@ The closure pass first stopped on its electrical report, whose fanout section pr
     Error: closure.tcl, 196 build/ldm_top/reports/closure_before.rpt: unparsed violator line: place17909/X   8   9   (VIOLATED)
 
 The earlier parser skipped such lines without notice. The procedure now reads the report by section, leaves the fanout section to ``repair_design``, and stops on a slew or capacitance line that it cannot read. Since the procedure is defined in ``flow/ldm_top/route_procs.tcl``, which the routing stage and the ECO also source but never call it from, their hash files were brought to the file's new content by hand so that ``make`` did not route the top again. Their databases are those of the scripts before the change.
+
+Closure pass
+------------
+
+With its far-sink clock buffers ahead of the padding, the closure pass put in 113 buffers on 57 slow clock nets, 393 padding buffers (top sinks 4.641 / 4.755 / 4.877 ns at slow against the partitions' mean sink of 4.779 ns) and 3 at the partition pins, and left ``hclk`` unpadded (2.097 / 2.232 / 2.685 ns on its estimates). It routed 3,400 nets again, detailed routing converged to 0, and one h-tree net found open after the antenna rounds was routed again in the second round. On its own extraction:
+
+.. code-block:: text
+
+    closure, func_slow: setup wns 0.014 hold wns 0.012
+    closure, func_fast: setup wns 3.789 hold wns -0.046
+    closure, shift_slow: setup wns 1.856 hold wns 0.012
+    closure, shift_fast: setup wns 2.449 hold wns -0.046
+
+Run T17's closure pass, which padded first, read hold -0.331 ns at slow and -0.308 ns at fast on the same database up to the ECO. The extraction still showed 30 slew and capacitance pins (the worst ``wire24063/A`` at 2.95 ns against 2.51) and the latest ``hclk`` sink 0.572 ns after the mean of all ``hclk`` sinks.
+
+Timing ECO, first attempt
+-------------------------
+
+The first version of the timing ECO upsized 28 leaf drivers, padded the earlier ``hclk`` branches with 329 buffers (sinks 2.103 / 2.256 / 2.828 ns before, 2.194 / 2.303 / 2.828 ns on its estimates after), resized 6 drivers for slew and capacitance, and routed 2,207 nets again. Detailed routing did not converge::
+
+    violations after each iteration: 17466 2680 2466 238 163 152 147 139 138 137 135 135 135 135 131 127 127 176 165 129 126 125 123
+    Short               23     36     18     32     12
+
+Most of the padding sat among the ``hclk`` staging registers, the same crowded area where copies of the clock gates had stalled detailed routing in run T16. The run was stopped after 24 iterations. The ``hclk`` step now upsizes the leaf drivers of the sinks more than 0.45 ns after the mean instead of padding the others.
+
+Timing ECO
+----------
+
+The timing ECO then ran from the closure pass's database again (``make top-gds``, commit 76f9890). It upsized 29 leaf drivers: those of slow edges, of the 12 top sinks more than 0.2 ns after the partitions' mean sink (4.805 ns) and of the 5 ``hclk`` sinks more than 0.45 ns after the ``hclk`` mean. The latest ``hclk`` sink moved only from 2.868 to 2.828 ns on its estimates. It resized 6 drivers for slew and capacitance, swapped the pins of one cell for setup, added 97 hold buffers and routed 1,136 nets again. Detailed routing converged to 0 violations, and after one antenna round (10 nets) no net was open. The stage took 23 minutes.
+
+.. code-block:: text
+
+    timing_eco, func_slow: setup wns 0.011 hold wns 0.053
+    timing_eco, func_fast: setup wns 3.795 hold wns 0.017
+    timing_eco, shift_slow: setup wns 1.718 hold wns 0.053
+    timing_eco, shift_fast: setup wns 2.405 hold wns 0.017
+
+Its extraction shows no slew or capacitance pin over the limit. The only violators left are 8 drivers with a fanout of 9 against the flow's own limit of 8.
+
+.. list-table:: the top on its own extraction, slow unless noted
+   :header-rows: 1
+
+   * - stage
+     - setup (ns)
+     - hold slow (ns)
+     - hold fast (ns)
+     - slew and capacitance pins
+   * - ECO (T17 and T18)
+     - -0.225
+     - +0.174
+     - +0.043
+     - 14
+   * - closure pass, T17
+     - +0.015
+     - -0.331
+     - -0.308
+     - 7 at sign-off
+   * - closure pass, T18
+     - +0.014
+     - +0.012
+     - -0.046
+     - 30
+   * - timing ECO, T18
+     - +0.011
+     - +0.053
+     - +0.017
+     - 0
