@@ -4,57 +4,58 @@ Mouflon-SIC is the layered-division-multiplexing successive-cancellation demappe
 
 ![routed block](runs/ldm_top_final.png)
 
-The routed block `ldm_top` of run T11 (Metal1 to Metal4 and the cell outlines): the four partitions along the north edge, each with its 2048x64 macros at its corners, and the south strip with the four 256x32 macros in two pairs 900 um apart about the clock entry.
+The routed block `ldm_top` of run T18 (Metal1 to Metal4 and the cell outlines): the four partitions along the north edge, each with its 2048x64 macros at its corners, and the south strip with the four 256x32 macros in two pairs 900 um apart about the clock entry.
 
-The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOFF PASS on the final database of every build of the current scripts from a clean checkout (runs P14 and P15, the same database to the picosecond as run P12). The top is not signed off. The last complete `make signoff` (runs P14 and T17, scripts of commit bb23c42) gives SIGNOFF FAIL at the top on hold, the clocks, slew and capacitance, and the die goal, and every other check passes, routing, DRC, LVS, IR drop and equivalence included. The die goal cannot be met with the strip sized as it is (four attempts at 54% are on record), so the top will stay unsigned until the strip is rearranged.
+The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOFF PASS on the final database of every build of the current scripts from a clean checkout (runs P14 and P15, the same database to the picosecond as run P12). The top is not signed off. Its latest build from a clean checkout (run T18, scripts of commit 76f9890) meets setup and hold at sign-off and flat in both modes and passes routing, DRC, LVS, IR drop and equivalence. It stays open on 11 clock pins with slow edges, one pin 0.8 fF over its capacitance limit, flat insertion (5.110 ns at one register against 5.1) and skew with the derates (0.805 ns against 0.7), and the die goal. The die goal cannot be met with the strip sized as it is (four attempts at 54% are on record), so the top will stay unsigned until the strip is rearranged. Release 1.0 is not declared.
 
 ## Targets and results
 
-Partition figures are from run P15 (`make signoff NUM_CORES=6 ROUTE_THREADS=14` from a clean checkout, scripts of commit 3802bee for the partition, `signoff` 1.6d). Top figures are from run T17, the top of the same command with the scripts of commit bb23c42, unless a row names run T11 (`make top-gds NUM_CORES=6`, scripts of commit 7d15001, RTL and benches as now). Bench figures are from the RTL of commit 5e4903b, which is the RTL of both runs. Runs are recorded in [runs/runs.rst](runs/runs.rst). Timing is with extracted parasitics, 5% OCV and the uncertainty, slow corner 1.08 V and 125 C for setup, every corner for hold.
+Partition figures are from run P15 and top figures from run T18, one build from a clean checkout on an empty build folder (`make signoff NUM_CORES=6 ROUTE_THREADS=14` through the top's ECO, then `make top-gds` and the sign-off steps, scripts of commit 3802bee for the partition and of commit 76f9890 for the top's closure pass and timing ECO, `signoff` 1.6d). A row that names run T11 or T17 gives a figure that run T18 did not measure again. Bench figures are from the RTL of commit 5e4903b, which is the RTL of every run named here. Runs are recorded in [runs/runs.rst](runs/runs.rst), run T18 in [runs/t18_timing_eco.rst](runs/t18_timing_eco.rst). Timing is with extracted parasitics, 5% OCV and the uncertainty, slow corner 1.08 V and 125 C for setup, every corner for hold.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | partition setup and hold, `func` and `shift` | met at slow, typical and fast | setup +0.292 ns, hold +0.032 ns (fast) | P15 | met |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, DRC 0 markers, LVS clean, router 0 violations | P15 | met |
 | partition outline | die at most 3,325,000 um2 | 1,689.12 x 1,961.82 um, 3,313,749 um2 | P15 | met |
-| top setup and hold (sign-off, Liberty views of the partition) | met | setup +0.015 ns; hold -0.331 ns (slow), -0.308 ns (fast), 22 to 48 endpoints, the worst a scan hop between `hclk` staging words | T17 | open |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical (2 slew pins at up to 3.014 ns against 2.507, 5 capacitance pins at up to 461 fF against 300), die goal. Routing, DRC, LVS, antennas, parasitics, equivalence, IR drop, power and the benches pass | T17 | open |
-| flow against sign-off | within 50 ps | the closure pass's own extraction and sign-off agree on the worst setup (+0.015 ns) and hold (-0.331 ns) at slow; every mode and corner within 48 ps on run T11 | T17, T11 | met |
-| top outline | die at most 15,610,000 um2 | 6,916.32 x 2,322.02 um, 16,059,835 um2 | T17 | open |
-| flat timing across both levels | met | hold -0.331 ns (slow) and -0.308 ns (fast) in `func` and `shift` | T17, `make flat-timing` | open |
+| top setup and hold (sign-off, Liberty views of the partition) | met | setup +0.011 ns (slow); hold +0.053 ns (slow), +0.037 ns (typical), +0.017 ns (fast), both modes | T18 | met |
+| top sign-off | SIGNOFF PASS | not passed: 25 checks pass (routing, DRC, LVS, antennas, parasitics, equivalence, IR drop, power, slack and the benches); open on clocks, electrical (1 capacitance pin at 300.8 fF against 300) and the die goal. The run's verdict was SIGNOFF FAIL only because the pending row of slack had not yet been removed | T18 | open |
+| flow against sign-off | within 50 ps | the timing ECO's own extraction and sign-off agree on setup (+0.011 ns) and hold (+0.053 ns at slow, +0.017 ns at fast) to the picosecond; every mode and corner within 48 ps on run T11 | T18, T11 | met |
+| top outline | die at most 15,610,000 um2 | 6,916.32 x 2,322.02 um, 16,059,835 um2 | T18 | open |
+| flat timing across both levels | met | `func` setup +0.011 ns, hold +0.053 ns (slow) and +0.017 ns (fast); `shift` setup +1.767 ns, hold +0.053 ns and +0.017 ns | T18, `make flat-timing` | met |
 | sustained cycles per cell (`cell_cycles`) | at most 15.7 | 5 (partition), 12.83 (top, worst channel) | benches | met |
 | enhanced latency (`enh_latency_cycles`) | at most 18 | 14 | partition bench | met |
-| insertion delay, port to every sink | at most 5.1 ns | 5.214 ns flat at slow at a `u_enh_merge` skid register (5.475 ns late); partitions' mean sinks 4.798 to 4.906 ns, the top's own sinks 4.603 to 5.214 ns, 256x32 clock pins 4.722 to 4.852 ns | T17, `make flat-timing` | open |
-| skew over all instances and the top | at most 0.7 ns | 0.962 ns with the derates (slow) | T17, `make flat-timing` | open |
-| clock pins and port registers (sign-off) | clock pin slew at most 150 ps at typical, port registers within 0.6 ns of the mean | 432 ps at 33 of 7,863 pins; `hclk` port registers 0.656 ns after the mean (6 of 3,205) | T17 | open |
+| insertion delay, port to every sink | at most 5.1 ns | 5.110 ns flat at slow at `u_enh_merge.gen_skid[0].gen_entry[1].entry_value[46]` (5.365 ns late); partitions' mean sinks 4.818 to 4.886 ns, the top's own sinks 4.653 to 5.110 ns, 256x32 clock pins 4.770 to 4.941 ns | T18, `make flat-timing` | open |
+| skew over all instances and the top | at most 0.7 ns | spread 0.457 ns, 0.805 ns with the derates (slow); 0.270 and 0.427 ns at fast | T18, `make flat-timing` | open |
+| clock pins and port registers (sign-off) | clock pin slew at most 150 ps at typical, port registers within 0.6 ns of the mean | 315 ps at 11 of 7,863 pins; port registers within the limit | T18 | open |
 | partition clock spread | (part of the skew budget) | latency model 1.550 to 1.746 ns at slow (0.196 ns) | P15 | |
-| latency model against flat insertion | within 150 ps | 54 ps at most, all four instances | T17, `make flat-timing` | met |
-| hold buffers | under 10% of cell area | passes at both levels; partition 0.54%, top 3.20% on run T11 | T17, T11, `make hold-area` | met |
-| static IR drop | 1.5% per level | partition 0.07% (0.86 mV); top passes, 0.09% (1.07 mV) on run T11 | P15, T17, T11 | met |
+| latency model against flat insertion | within 150 ps | 54 ps at most (`u_channel2` at slow), all four instances, three corners | T18, `make flat-timing` | met |
+| hold buffers | under 10% of cell area | partition 0.62% (259 cells), top 2.98% (1,672 cells, 27,303 um2) | P15, T18, `make hold-area` | met |
+| static IR drop | 1.5% per level | partition 0.07% (0.86 mV), top 0.09% (1.07 mV, 70 feed points a supply on a 500 um grid) | P15, T18 | met |
 | partition utilization | 52% | 52.4% | P15, floorplan check | met |
 | top utilization (south strip) | 54% | sized for 43%; at 54% the first global route overflowed by 7,572 (T4), 8,528 with the macros in pairs (T8), 612,708 with per-channel regions (T8) and 2,021 after placement and 6,107 after the tree with the pairs about the centre (T12) | T4, T8, T12 | open |
+| top placement against its own sizing (floorplan check) | at most half a point over the strip's 43% | 43.51% after the timing ECO's 97 hold buffers | T18, `make final-checks` | open |
 | partition cells | estimate 17,000, ceiling 34,000 (1.5 times at synthesis) | 40,262 logic cells, 79,404 cells at synthesis | P15 | over the estimate |
-| top cells | estimate 11,000, ceiling 22,000 | 21,861 logic cells, 23,478 cells at synthesis | T17 | over the estimate |
-| scan shift through every chain | every chain intact | both levels pass, 8 `core_clk` chains and 2 `hclk` chains at the top | T17, `make channel-scan-shift top-scan-shift` | met |
-| four-state reset simulation | no control output unknown | both levels pass | T17, `make reset-x` | met |
-| RTL coverage | 90% of lines and branches | 99.3% and 98.8% (partition), 99.3% and 98.9% (top) | P15; top T11, passed again on T17 with the same RTL and benches | met |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | P15; top T11, passed again on T17 | met |
+| top cells | estimate 11,000, ceiling 22,000 | 21,861 logic cells, 23,478 cells at synthesis | T18 | over the estimate |
+| scan shift through every chain | every chain intact | both levels pass, 8 `core_clk` chains and 2 `hclk` chains at the top | T18, `make channel-scan-shift top-scan-shift` | met |
+| four-state reset simulation | no control output unknown | both levels pass | T18, `make reset-x` | met |
+| RTL coverage | 90% of lines and branches | 99.3% and 98.8% (partition), 99.3% and 98.9% (top) | P15, T18 | met |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | P15, T18 | met |
 
 `DISTANCE_UNITS` is 4. At 2 units the partition would be nearest its estimate (32,929 logic cells), but the top's throughput then misses its limit (25.3 cycles per cell at 2 units, 17.8 at 3, 12.83 at 4), because two reorder slots serve four channels. The partition lies well above its 17,000-cell estimate at every count, mainly in the datapath (exact distances, six CSI weightings a cycle and the cancel multipliers). See [runs/b1_distance_units.rst](runs/b1_distance_units.rst) and row 16 of the design review.
 
 ## Open
 
 - The top is not signed off. Every failing check stands in [signoff/pending](signoff/pending) with its figure.
-- Hold and the fabric clock. The closure pass put buffers at the far sinks of 57 clock nets with slow edges and repaired hold on estimates for the nets it had added. Sign-off then read hold -0.331 ns on scan hops between `hclk` staging words, whose capture clock came 0.656 ns after the mean of the `hclk` port registers, where the closure pass had seen the latest sink 0.463 ns after the mean (run T17, [runs/t17_release_build.rst](runs/t17_release_build.rst)). A timing ECO on the closure pass's own extraction now follows it, and the closure pass places its far-sink buffers ahead of its padding (run T18, [runs/t18_timing_eco.rst](runs/t18_timing_eco.rst)).
-- Clock tree. The top's own sinks reach 5.214 ns at a merge skid register whose leaf net still has a slow edge (432 ps at typical), and the skew with the derates is 0.962 ns. The timing ECO upsizes the leaf drivers of slow edges and of top sinks more than 0.2 ns after the partitions' mean, and buffers clock gates with slow edges.
-- Slew and capacitance. Two slew and five capacitance pins were left by the closure pass's own reroute. The timing ECO repairs them again from its extraction's report.
-- The top's strip is sized for 43% against 54%. Four attempts at 54% are on record (T4, T8, T12), and the die-area goal is missed with it.
+- Clock edges and insertion. Eleven clock pins still see edges over 150 ps at typical (315 ps at worst), and the latest of them, a merge skid register, also sets the flat insertion (5.110 ns) and most of the skew with the derates (0.805 ns). The timing ECO upsized its leaf driver, which took the edge from 432 to 315 ps (runs T17 and T18). The next step is a copy of that leaf driver beside its far registers.
+- One capacitance pin at 300.8 fF against 300 at sign-off, which the flow's extraction put just under the limit. The flow's electrical repair has no margin against sign-off's extraction.
+- The top's strip is sized for 43% against 54%. Four attempts at 54% are on record (T4, T8, T12), and the die-area goal is missed with it. After the timing ECO the placement is 43.51% full, just over the half point above its sizing that the floorplan check allows.
+- The closure pass and the timing ECO each route about 1,000 to 3,400 nets again. A first version of the timing ECO padded the `hclk` branches with 329 buffers among the staging registers, and its detailed routing stalled at about 120 shorts (run T18).
+- Run T18 was not one `make signoff`: it was brought to later commits before the top's late stages, the routing stage's and the ECO's hash files were brought by hand to a change of a procedure that neither calls, and the sign-off steps ran by hand after `make top-gds` ([runs/t18_timing_eco.rst](runs/t18_timing_eco.rst)). Release 1.0 needs one `make signoff` from a clean checkout after the last change, and `make handoff` has not yet run on a complete build.
 - The top's mutants pass at exactly the bar (26 of 30). Survivor "top 25" in a cancel unit's stall condition meets a directed stall phase of the bench and still survives, because no rule of the specification tells its later tuple entry apart ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
 - The scan shift simulation checks chain lengths and the data shifted, not the order of the flops against the listing, and runs without delays.
 - Sign-off compares the synthesized netlists with the RTL only with `scan_en` at 0, and in the partition 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P15). The final netlists are proved equal to the synthesized ones.
 - The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
 - The two demappers have about 20 lines of the same shape, and the partition's ECO still routes globally in full.
-- Release 1.0 is not declared. `make handoff` has not yet run on a complete build.
 
 ## Layout of the repository
 
