@@ -360,12 +360,12 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - `second build from a clean checkout <t18_timing_eco.rst>`_
    * - T18
      - ldm_top
-     - as P15, the top's stages on commit 3b47b9d (timing ECO after the closure pass)
-     - closure pass; identical to run T17 up to the ECO
-     - -0.225 (ECO)
-     -
-     - +0.174 (ECO, slow), +0.043 (ECO, fast)
+     - as P15, the top's closure pass and timing ECO on commit 76f9890, sign-off steps by hand after ``make top-gds``
+     - sign-off: slack passes, open on clocks, electrical and the die goal; identical to run T17 up to the ECO
+     - +0.011 (sign-off; ECO -0.225)
+     - 0
+     - +0.017 (sign-off, fast; +0.053 slow)
      - 0 after iterations (506 before)
-     - 0 router violations after the ECO
-     -
+     - 0 router violations, DRC and LVS clean
+     - 916,635
      - `second build from a clean checkout <t18_timing_eco.rst>`_

@@ -90,3 +90,51 @@ Its extraction shows no slew or capacitance pin over the limit. The only violato
      - +0.053
      - +0.017
      - 0
+
+Sign-off and the project's own checks
+-------------------------------------
+
+After ``make top-gds``, the sign-off steps ran by hand in the clone: ``make top-signoff`` beside the project's own checks that do not read its outputs, then ``make flat-timing``. ``signoff run signoff/ldm_top.toml -j 8 --record`` took 28 minutes:
+
+.. code-block:: text
+
+    SIGNOFF FAIL ldm_top (not signed off): 25 passed; failed: slack; open: clocks, electrical, goals
+    fail pending/*: nothing fails under the pending row ldm_top:slack: remove the row
+    fail slew/func/typ_1p20V_25C: 315.34 ps (at most 150), u_enh_merge.gen_skid[0].gen_entry[1].entry_value[46]$_DFF_P_/CLK; 11 of 7863 pins over
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst gen_bridge[1].u_bridge.word_select[20]$_DFFE_PN0P_/Q 300.8 fF (at most 300)
+    figures: ... setup_slack_ns=0.011212 hold_slack_ns=0.017124 ...
+
+Slack now passes in every mode and corner, and its pending row is removed. The ``hclk`` port registers are within 0.6 ns of their mean. ``make flat-timing`` met setup and hold in both modes and failed on insertion (5.110 ns, 5.365 ns late, at the same skid register as the slowest clock edge) and on skew with the derates (0.805 ns). The latency model stayed within 54 ps of flat insertion. Both scan shift simulations, the four-state reset simulation, the hold-area check (top 2.98%) and every bad-input case passed. ``make final-checks`` failed on the top's utilization, 43.51% against its 43% sizing with half a point allowed, after the timing ECO's hold buffers.
+
+``top-sources-check`` first failed on a race, not on its content. Run beside ``make top-signoff``, both makes rewrote the partition's floorplan hash at once, and make deleted the file after a failed move, so the next make ran the partition's floorplan stage again. Its database came out bit-identical, so no later stage ran, and ``top-sources-check`` then passed on its own. ``make signoff`` runs these steps one after another, so it does not meet the race.
+
+.. list-table:: run T17 against run T18 (sign-off and ``make flat-timing``, slow unless noted)
+   :header-rows: 1
+
+   * - figure
+     - T17
+     - T18
+   * - setup
+     - +0.015 ns
+     - +0.011 ns
+   * - hold, slow and fast
+     - -0.331 and -0.308 ns
+     - +0.053 and +0.017 ns
+   * - ``hclk`` port registers after their mean
+     - 0.656 ns
+     - within 0.6 ns
+   * - clock pins over 150 ps at typical
+     - 33, worst 432 ps
+     - 11, worst 315 ps
+   * - slew and capacitance pins
+     - 2 and 5, worst 461 fF
+     - 0 and 1, 300.8 fF
+   * - flat insertion, latest sink
+     - 5.214 ns
+     - 5.110 ns
+   * - skew with the derates
+     - 0.962 ns
+     - 0.805 ns
+   * - top utilization (floorplan check)
+     - within its sizing
+     - 43.51%, over by 0.01 point
