@@ -504,7 +504,7 @@ Partition port budgets are 60% of the period (6.94 ns) for inputs and outputs at
 
 The ``hclk`` tree of the top is built by clock tree synthesis from the port. Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival. Each staging word has one clock gate in the RTL, and the 24 registers of a word are placed over up to a millimetre of the strip, so some gates get a tree of their own one level deeper than the rest. The tree stage therefore pads the earlier fabric branches to within 0.45 ns of the latest sink, mostly ahead of the clock gates, so that a whole word shares each padding buffer.
 
-As built, flat at slow on run T11 with partition P12, the segments measure as follows. The sinks of the top come out later than planned, because its register trees gained 0.83 ns in routing against the 0.21 ns that the tree stage allowed for.
+As built, flat at slow on run T18 with partition P15, the segments measure as follows. The top's register trees come out later after routing than the tree stage allows for, so the ECO, the closure pass and the timing ECO pad and upsize its branches on extracted parasitics until its own sinks sit at the partitions' mean. One merge skid register on a slow leaf net stays at 5.110 ns.
 
 .. list-table::
    :header-rows: 1
@@ -514,19 +514,19 @@ As built, flat at slow on run T11 with partition P12, the segments measure as fo
      - measured at slow (mean)
    * - end of the shared root segment
      - 1.9 ns
-     - 1.84 ns
+     - 1.84 ns (run T11, not measured again)
    * - partition clock pins
      - 3.1 ns
-     - 2.98 to 3.15 ns
+     - 3.15 to 3.19 ns
    * - partition pin to its sinks
      - 1.5 ns
-     - 1.67 ns (latency model 1.65 ns)
+     - 1.67 to 1.70 ns (latency model 1.65 ns)
    * - partition sinks
      - 4.6 ns
-     - 4.65 to 4.82 ns
+     - 4.82 to 4.89 ns
    * - the top's own sinks
      - 4.6 ns
-     - 5.25 ns (5.04 to 5.56 ns)
+     - 4.79 ns (4.65 to 5.11 ns)
 
 Power
 -----
@@ -548,7 +548,7 @@ The supplies are ``VDD`` and ``VSS``. The SRAM pins ``VDD!`` and ``VDDARRAY!`` a
 
 The top is fed at points on its TopMetal2 straps on a 500 um grid, where the bumps of the chip would land. Because the drop in the partition adds to the drop at the top, the 3% limit on each rail is shared as 1.5% in the partition and 1.5% at the top.
 
-The measured static drop is 0.07% (0.86 mV) in the partition (run P11) and 0.09% (1.07 mV) at the top (run T11), 0.16% in all.
+The measured static drop is 0.07% (0.86 mV) in the partition (run P15) and 0.09% (1.07 mV) at the top (run T18), 0.16% in all.
 
 Scan
 ----
