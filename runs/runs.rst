@@ -369,3 +369,25 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - 0 router violations, DRC and LVS clean
      - 916,635
      - `second build from a clean checkout <t18_timing_eco.rst>`_
+   * - P16
+     - ldm_channel
+     - release 1.0 build: ``make signoff NUM_CORES=6 ROUTE_THREADS=14`` in a clean clone of commit 2eb1425, then ``make handoff``
+     - sign-off: SIGNOFF PASS; every figure that of run P15
+     - +0.292
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 678,570
+     - `release 1.0 build <t19_release_build.rst>`_
+   * - T19
+     - ldm_top
+     - as P16, no stage run by hand
+     - sign-off: SIGNOFF OPEN on clocks, electrical and the die goal; flat timing and the floorplan check fail; final database that of run T18 byte for byte
+     - +0.011 (sign-off; ECO -0.225)
+     - 0
+     - +0.017 (sign-off, fast; +0.053 slow)
+     - 0 after iterations
+     - 0 router violations, DRC and LVS clean
+     - 916,635
+     - `release 1.0 build <t19_release_build.rst>`_
