@@ -504,7 +504,7 @@ Partition port budgets are 60% of the period (6.94 ns) for inputs and outputs at
 
 The ``hclk`` tree of the top is built by clock tree synthesis from the port. Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival. Each staging word has one clock gate in the RTL, and the 24 registers of a word are placed over up to a millimetre of the strip, so some gates get a tree of their own one level deeper than the rest. The tree stage therefore pads the earlier fabric branches to within 0.45 ns of the latest sink, mostly ahead of the clock gates, so that a whole word shares each padding buffer.
 
-As built, flat at slow on run T18 with partition P15, the segments measure as follows. The top's register trees come out later after routing than the tree stage allows for, so the ECO, the closure pass and the timing ECO pad and upsize its branches on extracted parasitics until its own sinks sit at the partitions' mean. One merge skid register on a slow leaf net stays at 5.110 ns.
+As built, flat at slow on run T19 with partition P16 (release 1.0), the segments measure as follows. The top's register trees come out later after routing than the tree stage allows for, so the ECO, the closure pass and the timing ECO pad and upsize its branches on extracted parasitics until its own sinks sit at the partitions' mean. One merge skid register on a slow leaf net stays at 5.110 ns.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +548,7 @@ The supplies are ``VDD`` and ``VSS``. The SRAM pins ``VDD!`` and ``VDDARRAY!`` a
 
 The top is fed at points on its TopMetal2 straps on a 500 um grid, where the bumps of the chip would land. Because the drop in the partition adds to the drop at the top, the 3% limit on each rail is shared as 1.5% in the partition and 1.5% at the top.
 
-The measured static drop is 0.07% (0.86 mV) in the partition (run P15) and 0.09% (1.07 mV) at the top (run T18), 0.16% in all.
+The measured static drop is 0.07% (0.86 mV) in the partition (run P16) and 0.09% (1.07 mV) at the top (run T19), 0.16% in all.
 
 Scan
 ----

@@ -4,56 +4,56 @@ Mouflon-SIC is the layered-division-multiplexing successive-cancellation demappe
 
 ![routed block](runs/ldm_top_final.png)
 
-The routed block `ldm_top` of run T18 (Metal1 to Metal4 and the cell outlines): the four partitions along the north edge, each with its 2048x64 macros at its corners, and the south strip with the four 256x32 macros in two pairs 900 um apart about the clock entry.
+The routed block `ldm_top` of release 1.0 (run T19), Metal1 to Metal4 and the cell outlines: the four partitions along the north edge, each with its 2048x64 macros at its corners, and the south strip with the four 256x32 macros in two pairs 900 um apart about the clock entry.
 
-The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOFF PASS on the final database of every build of the current scripts from a clean checkout (runs P14 and P15, the same database to the picosecond as run P12). The top is not signed off. Its latest build from a clean checkout (run T18, scripts of commit 76f9890) meets setup and hold at sign-off and flat in both modes and passes routing, DRC, LVS, IR drop and equivalence. It stays open on 11 clock pins with slow edges, one pin 0.8 fF over its capacitance limit, flat insertion (5.110 ns at one register against 5.1) and skew with the derates (0.805 ns against 0.7), and the die goal. The die goal cannot be met with the strip sized as it is (four attempts at 54% are on record), so the top will stay unsigned until the strip is rearranged. Release 1.0 is not declared.
+Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and scripts are those of commit 2eb1425, and after it only documents, run records and the wording of the pending list changed. One `make signoff NUM_CORES=6 ROUTE_THREADS=14` built commit 2eb1425 from a clean checkout on an empty build folder in 4 h 13 min (runs P16 and T19), and `make handoff` then built every hand-off view from that build. The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOFF PASS (28 passed). **The top is not signed off**: `signoff run signoff/ldm_top.toml` gives SIGNOFF OPEN (26 passed, open on clocks, electrical and goals), and `make signoff` fails on two of the project's own checks, flat timing (insertion and skew) and the floorplan check (the top's utilization). The top meets setup and hold at sign-off and flat in both modes and passes routing, DRC, LVS, IR drop and equivalence. The release goes out from this routed database, the best so far, with every open item listed below and in [signoff/pending](signoff/pending) with its figure and cause. The die goal cannot be met with the strip sized as it is (four attempts at 54% are on record), so the top will stay unsigned until the strip is rearranged.
 
 ## Targets and results
 
-Partition figures are from run P15 and top figures from run T18, one build from a clean checkout on an empty build folder (`make signoff NUM_CORES=6 ROUTE_THREADS=14` through the top's ECO, then `make top-gds` and the sign-off steps, scripts of commit 3802bee for the partition and of commit 76f9890 for the top's closure pass and timing ECO, `signoff` 1.6d). A row that names run T11 or T17 gives a figure that run T18 did not measure again. Bench figures are from the RTL of commit 5e4903b, which is the RTL of every run named here. Runs are recorded in [runs/runs.rst](runs/runs.rst), run T18 in [runs/t18_timing_eco.rst](runs/t18_timing_eco.rst). Timing is with extracted parasitics, 5% OCV and the uncertainty, slow corner 1.08 V and 125 C for setup, every corner for hold.
+Every figure below is from runs P16 and T19, the release 1.0 build of commit 2eb1425 (`signoff` 1.6d), unless its row names an earlier run that the release build did not measure again. Each stage of that build gave the figures of runs P15 and T18, the previous build of the same scripts, to the picosecond. Bench figures are from the RTL of commit 5e4903b, which is the RTL of every run named here. Runs are recorded in [runs/runs.rst](runs/runs.rst), the release build in [runs/t19_release_build.rst](runs/t19_release_build.rst). Timing is with extracted parasitics, 5% OCV and the uncertainty, slow corner 1.08 V and 125 C for setup, every corner for hold.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| partition setup and hold, `func` and `shift` | met at slow, typical and fast | setup +0.292 ns, hold +0.032 ns (fast) | P15 | met |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, DRC 0 markers, LVS clean, router 0 violations | P15 | met |
-| partition outline | die at most 3,325,000 um2 | 1,689.12 x 1,961.82 um, 3,313,749 um2 | P15 | met |
-| top setup and hold (sign-off, Liberty views of the partition) | met | setup +0.011 ns (slow); hold +0.053 ns (slow), +0.037 ns (typical), +0.017 ns (fast), both modes | T18 | met |
-| top sign-off | SIGNOFF PASS | not passed: 25 checks pass (routing, DRC, LVS, antennas, parasitics, equivalence, IR drop, power, slack and the benches); open on clocks, electrical (1 capacitance pin at 300.8 fF against 300) and the die goal. The run's verdict was SIGNOFF FAIL only because the pending row of slack had not yet been removed | T18 | open |
-| flow against sign-off | within 50 ps | the timing ECO's own extraction and sign-off agree on setup (+0.011 ns) and hold (+0.053 ns at slow, +0.017 ns at fast) to the picosecond; every mode and corner within 48 ps on run T11 | T18, T11 | met |
-| top outline | die at most 15,610,000 um2 | 6,916.32 x 2,322.02 um, 16,059,835 um2 | T18 | open |
-| flat timing across both levels | met | `func` setup +0.011 ns, hold +0.053 ns (slow) and +0.017 ns (fast); `shift` setup +1.767 ns, hold +0.053 ns and +0.017 ns | T18, `make flat-timing` | met |
+| partition setup and hold, `func` and `shift` | met at slow, typical and fast | setup +0.292 ns, hold +0.032 ns (fast) | P16 | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, DRC 0 markers, LVS clean, router 0 violations | P16 | met |
+| partition outline | die at most 3,325,000 um2 | 1,689.12 x 1,961.82 um, 3,313,749 um2 | P16 | met |
+| top setup and hold (sign-off, Liberty views of the partition) | met | setup +0.011 ns (slow); hold +0.053 ns (slow), +0.037 ns (typical), +0.017 ns (fast), both modes | T19 | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (routing, DRC, LVS, antennas, parasitics, equivalence, IR drop, power, slack and the benches); open on clocks, electrical (1 capacitance pin at 300.8 fF against 300) and the die goal. | T19 | open |
+| flow against sign-off | within 50 ps | the timing ECO's own extraction and sign-off agree on setup (+0.011 ns) and hold (+0.053 ns at slow, +0.017 ns at fast) to the picosecond; every mode and corner within 48 ps on run T11 | T19, T11 | met |
+| top outline | die at most 15,610,000 um2 | 6,916.32 x 2,322.02 um, 16,059,835 um2 | T19 | open |
+| flat timing across both levels | met | `func` setup +0.011 ns, hold +0.053 ns (slow) and +0.017 ns (fast); `shift` setup +1.767 ns, hold +0.053 ns and +0.017 ns | T19, `make flat-timing` | met |
 | sustained cycles per cell (`cell_cycles`) | at most 15.7 | 5 (partition), 12.83 (top, worst channel) | benches | met |
 | enhanced latency (`enh_latency_cycles`) | at most 18 | 14 | partition bench | met |
-| insertion delay, port to every sink | at most 5.1 ns | 5.110 ns flat at slow at `u_enh_merge.gen_skid[0].gen_entry[1].entry_value[46]` (5.365 ns late); partitions' mean sinks 4.818 to 4.886 ns, the top's own sinks 4.653 to 5.110 ns, 256x32 clock pins 4.770 to 4.941 ns | T18, `make flat-timing` | open |
-| skew over all instances and the top | at most 0.7 ns | spread 0.457 ns, 0.805 ns with the derates (slow); 0.270 and 0.427 ns at fast | T18, `make flat-timing` | open |
-| clock pins and port registers (sign-off) | clock pin slew at most 150 ps at typical, port registers within 0.6 ns of the mean | 315 ps at 11 of 7,863 pins; port registers within the limit | T18 | open |
-| partition clock spread | (part of the skew budget) | latency model 1.550 to 1.746 ns at slow (0.196 ns) | P15 | |
-| latency model against flat insertion | within 150 ps | 54 ps at most (`u_channel2` at slow), all four instances, three corners | T18, `make flat-timing` | met |
-| hold buffers | under 10% of cell area | partition 0.62% (259 cells), top 2.98% (1,672 cells, 27,303 um2) | P15, T18, `make hold-area` | met |
-| static IR drop | 1.5% per level | partition 0.07% (0.86 mV), top 0.09% (1.07 mV, 70 feed points a supply on a 500 um grid) | P15, T18 | met |
-| partition utilization | 52% | 52.4% | P15, floorplan check | met |
+| insertion delay, port to every sink | at most 5.1 ns | 5.110 ns flat at slow at `u_enh_merge.gen_skid[0].gen_entry[1].entry_value[46]` (5.365 ns late); partitions' mean sinks 4.818 to 4.886 ns, the top's own sinks 4.653 to 5.110 ns, 256x32 clock pins 4.770 to 4.941 ns | T19, `make flat-timing` | open |
+| skew over all instances and the top | at most 0.7 ns | spread 0.457 ns, 0.805 ns with the derates (slow); 0.270 and 0.427 ns at fast | T19, `make flat-timing` | open |
+| clock pins and port registers (sign-off) | clock pin slew at most 150 ps at typical, port registers within 0.6 ns of the mean | 315 ps at 11 of 7,863 pins; port registers within the limit | T19 | open |
+| partition clock spread | (part of the skew budget) | latency model 1.550 to 1.746 ns at slow (0.196 ns) | P16 | |
+| latency model against flat insertion | within 150 ps | 54 ps at most (`u_channel2` at slow), all four instances, three corners | T19, `make flat-timing` | met |
+| hold buffers | under 10% of cell area | partition 0.62% (259 cells), top 2.98% (1,672 cells, 27,303 um2) | P16, T19, `make hold-area` | met |
+| static IR drop | 1.5% per level | partition 0.07% (0.86 mV), top 0.09% (1.07 mV, 70 feed points a supply on a 500 um grid) | P16, T19 | met |
+| partition utilization | 52% | 52.4% | P16, `make final-checks` | met |
 | top utilization (south strip) | 54% | sized for 43%; at 54% the first global route overflowed by 7,572 (T4), 8,528 with the macros in pairs (T8), 612,708 with per-channel regions (T8) and 2,021 after placement and 6,107 after the tree with the pairs about the centre (T12) | T4, T8, T12 | open |
-| top placement against its own sizing (floorplan check) | at most half a point over the strip's 43% | 43.51% after the timing ECO's 97 hold buffers | T18, `make final-checks` | open |
-| partition cells | estimate 17,000, ceiling 34,000 (1.5 times at synthesis) | 40,262 logic cells, 79,404 cells at synthesis | P15 | over the estimate |
-| top cells | estimate 11,000, ceiling 22,000 | 21,861 logic cells, 23,478 cells at synthesis | T18 | over the estimate |
-| scan shift through every chain | every chain intact | both levels pass, 8 `core_clk` chains and 2 `hclk` chains at the top | T18, `make channel-scan-shift top-scan-shift` | met |
-| four-state reset simulation | no control output unknown | both levels pass | T18, `make reset-x` | met |
-| RTL coverage | 90% of lines and branches | 99.3% and 98.8% (partition), 99.3% and 98.9% (top) | P15, T18 | met |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | P15, T18 | met |
+| top placement against its own sizing (floorplan check) | at most half a point over the strip's 43% | 43.51% after the timing ECO's 97 hold buffers | T19, `make final-checks` | open |
+| partition cells | estimate 17,000, ceiling 34,000 (1.5 times at synthesis) | 40,262 logic cells, 79,404 cells at synthesis | P16 | over the estimate |
+| top cells | estimate 11,000, ceiling 22,000 | 21,861 logic cells, 23,478 cells at synthesis | T19 | over the estimate |
+| scan shift through every chain | every chain intact | both levels pass, 8 `core_clk` chains and 2 `hclk` chains at the top | T19, `make channel-scan-shift top-scan-shift` | met |
+| four-state reset simulation | no control output unknown | both levels pass | T19, `make reset-x` | met |
+| RTL coverage | 90% of lines and branches | 99.3% and 98.8% (partition), 99.3% and 98.9% (top) | P16, T19 | met |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | P16, T19 | met |
 
 `DISTANCE_UNITS` is 4. At 2 units the partition would be nearest its estimate (32,929 logic cells), but the top's throughput then misses its limit (25.3 cycles per cell at 2 units, 17.8 at 3, 12.83 at 4), because two reorder slots serve four channels. The partition lies well above its 17,000-cell estimate at every count, mainly in the datapath (exact distances, six CSI weightings a cycle and the cancel multipliers). See [runs/b1_distance_units.rst](runs/b1_distance_units.rst) and row 16 of the design review.
 
 ## Open
 
 - The top is not signed off. Every failing check stands in [signoff/pending](signoff/pending) with its figure.
-- Clock edges and insertion. Eleven clock pins still see edges over 150 ps at typical (315 ps at worst), and the latest of them, a merge skid register, also sets the flat insertion (5.110 ns) and most of the skew with the derates (0.805 ns). The timing ECO upsized its leaf driver, which took the edge from 432 to 315 ps (runs T17 and T18). The next step is a copy of that leaf driver beside its far registers.
-- One capacitance pin at 300.8 fF against 300 at sign-off, which the flow's extraction put just under the limit. The flow's electrical repair has no margin against sign-off's extraction.
+- Clock edges and insertion. Eleven clock pins still see edges over 150 ps at typical (315 ps at worst), and the latest of them, a merge skid register, also sets the flat insertion (5.110 ns) and most of the skew with the derates (0.805 ns). Its leaf net runs 1,528 um, mostly on Metal3 and Metal4, from a far-sink buffer of the closure pass 600 um away. 28 clock nets are routed over twice their pin span, because only the port, root and h-tree nets take the clock layer range and every leaf net is routed as a signal net through the crowded strip. Upsizing the driver took the edge only from 432 to 315 ps (runs T17 and T18). The next steps are the far-sink nets in the clock layer range and a buffer at the far registers ([runs/t19_release_build.rst](runs/t19_release_build.rst)).
+- One capacitance pin at 300.8 fF against 300 at sign-off. Its net carried 266 fF on the closure pass's extraction, and its wire grew by 34 fF in the timing ECO's reroute, after that stage's electrical repair. The timing ECO needs a check of its rerouted nets with a margin and a second repair round.
 - The top's strip is sized for 43% against 54%. Four attempts at 54% are on record (T4, T8, T12), and the die-area goal is missed with it. After the timing ECO the placement is 43.51% full, just over the half point above its sizing that the floorplan check allows.
 - The closure pass and the timing ECO each route about 1,000 to 3,400 nets again. A first version of the timing ECO padded the `hclk` branches with 329 buffers among the staging registers, and its detailed routing stalled at about 120 shorts (run T18).
-- Run T18 was not one `make signoff`: it was brought to later commits before the top's late stages, the routing stage's and the ECO's hash files were brought by hand to a change of a procedure that neither calls, and the sign-off steps ran by hand after `make top-gds` ([runs/t18_timing_eco.rst](runs/t18_timing_eco.rst)). Release 1.0 needs one `make signoff` from a clean checkout after the last change, and `make handoff` has not yet run on a complete build.
+- In the release build the sign-off runs found no locked limits beside the clone, so their lock check was not applicable. The same configurations pass the lock check in this repository and in CI (`signoff run --only lock`).
 - The top's mutants pass at exactly the bar (26 of 30). Survivor "top 25" in a cancel unit's stall condition meets a directed stall phase of the bench and still survives, because no rule of the specification tells its later tuple entry apart ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
 - The scan shift simulation checks chain lengths and the data shifted, not the order of the flops against the listing, and runs without delays.
-- Sign-off compares the synthesized netlists with the RTL only with `scan_en` at 0, and in the partition 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P15). The final netlists are proved equal to the synthesized ones.
+- Sign-off compares the synthesized netlists with the RTL only with `scan_en` at 0, and in the partition 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P16). The final netlists are proved equal to the synthesized ones.
 - The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
 - The two demappers have about 20 lines of the same shape, and the partition's ECO still routes globally in full.
 
