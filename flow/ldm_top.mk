@@ -14,7 +14,7 @@ top_settings := $(shell sed -n 's/^export \([A-Z_]*\) = \([^$$]*\)$$/\1="\2"/p' 
 top_openroad = env $(top_settings) $(if $(ROUTE_THREADS),DETAILED_ROUTE_THREADS=$(ROUTE_THREADS)) \
   TOP_BUILD=$(top_build) CHANNEL_VIEWS=$(TOP_VIEWS) openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: top-synth top-floorplan top-scan top-grid top-place top-cts top-route top-eco top-closure top-timing-eco top-final top-gds top-check top-clean
+.PHONY: top-synth top-floorplan top-scan top-grid top-place top-cts top-route top-eco top-closure top-timing-eco top-margin top-final top-gds top-check top-clean
 
 top-synth: $(top_synth)
 top-floorplan: $(top_build)/floorplan.odb
@@ -26,6 +26,7 @@ top-route: $(top_build)/route.odb
 top-eco: $(top_build)/eco.odb
 top-closure: $(top_build)/closure.odb
 top-timing-eco: $(top_build)/timing_eco.odb
+top-margin: $(top_build)/margin.odb
 top-final: $(top_build)/final/6_final.odb
 top-gds: $(top_build)/final/6_final.gds
 
@@ -105,7 +106,15 @@ $(top_build)/timing_eco.hash: flow/ldm_top/timing_eco.tcl flow/ldm_top/open_nets
     flow/ldm_top/route_procs.tcl constraints/ldm_top.shift.sdc $(top_common) $(top_build)/closure.odb $(top_closure_parasitics) FORCE
 	$(top_hash)
 
-$(top_build)/final.hash: flow/ldm_top/final.tcl flow/layout_procs.tcl $(top_common) $(top_build)/timing_eco.odb FORCE
+# A margin pass repairs pins near their slew and capacitance limits on the timing ECO's own extraction.
+top_timing_eco_parasitics := $(addprefix $(top_build)/timing_eco_,slow.spef fast.spef)
+$(top_timing_eco_parasitics): $(top_build)/timing_eco.odb ;
+
+$(top_build)/margin.hash: flow/ldm_top/margin.tcl flow/ldm_top/open_nets.tcl flow/layout_procs.tcl flow/ldm_top/route_procs.tcl \
+    constraints/ldm_top.shift.sdc $(top_common) $(top_build)/timing_eco.odb $(top_timing_eco_parasitics) FORCE
+	$(top_hash)
+
+$(top_build)/final.hash: flow/ldm_top/final.tcl flow/layout_procs.tcl $(top_common) $(top_build)/margin.odb FORCE
 	$(top_hash)
 
 $(top_build)/final/6_final.odb: $(top_build)/final.hash

@@ -1,6 +1,6 @@
 source flow/ldm_top/setup.tcl
 read_corners
-read_db $build/timing_eco.odb
+read_db $build/margin.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $sdc

@@ -210,30 +210,41 @@ proc routed_repair_setup {block} {
 
 # slew and capacitance misses of the extraction
 # repair_design judges nets by its own estimates, on which a detoured route is short, so the misses of
-# the extraction are taken from the report. A cell driver takes the next size of its family. A
-# partition output, whose model has a weak driver, or a cell without a larger size gets a buffer at its
-# pin. Each such net is routed again.
-proc repair_extracted_electrical {report stage} {
+# the extraction are taken from the report. With a margin, a pin within that fraction of its limit
+# counts as a miss too. The names of the pins and ports come back with the count of fanout violators.
+proc extracted_misses {report {margin 0.0}} {
   set file [open $report]
   set lines [split [read $file] \n]
   close $file
-  set drivers {}
-  set ports {}
-  set violators 0
+  set names {}
   set fanout 0
   set section ""
   foreach line $lines {
     if {[regexp {^max (slew|capacitance|fanout)$} $line -> section]} continue
-    if {![string match "*(VIOLATED)*" $line]} continue
+    if {![regexp {\((VIOLATED|MET)\)} $line]} continue
     # Fanout is held by repair_design, and sign-off's fanout limit is not the flow's.
     if {$section eq "fanout"} {
-      incr fanout
+      if {[string match "*(VIOLATED)*" $line]} {
+        incr fanout
+      }
       continue
     }
-    incr violators
-    if {$section eq "" || ![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-      error "$report: unparsed violator line: $line"
+    if {$section eq "" || ![regexp {^(\S+)\s+([-\d.]+)\s+[-\d.]+\s+(-?[\d.]+) \((VIOLATED|MET)\)} $line -> name limit slack verdict]} {
+      error "$report: unparsed check line: $line"
     }
+    if {$verdict eq "MET" && $slack >= $margin * $limit} continue
+    lappend names $name
+  }
+  return [list $names $fanout]
+}
+
+# A cell driver of a miss takes the next size of its family. A partition output, whose model has a
+# weak driver, or a cell without a larger size gets a buffer at its pin. Each such net is routed again.
+proc repair_extracted_electrical {report stage {margin 0.0}} {
+  lassign [extracted_misses $report $margin] names fanout
+  set drivers {}
+  set ports {}
+  foreach name $names {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
@@ -254,8 +265,9 @@ proc repair_extracted_electrical {report stage} {
       dict set ports [get_full_name $net] $net
     }
   }
-  puts "$stage: $violators slew and capacitance violators on [dict size $drivers] cell drivers and [dict size $ports] nets\
-    from ports, $fanout fanout violators left to repair_design"
+  puts [format "%s: %d slew and capacitance pins over or within %.0f%% of their limits on %d cell drivers and %d nets\
+    from ports, %d fanout violators left to repair_design" $stage [llength $names] [expr {$margin * 100}] \
+    [dict size $drivers] [dict size $ports] $fanout]
   dict for {name driver} $drivers {
     set inst [[sta::sta_to_db_pin $driver] getInst]
     set master [[$inst getMaster] getName]
