@@ -391,3 +391,25 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - 0 router violations, DRC and LVS clean
      - 916,635
      - `release 1.0 build <t19_release_build.rst>`_
+   * - P17
+     - ldm_channel
+     - ``make signoff NUM_CORES=6 ROUTE_THREADS=14`` in a clean clone of commit 68e766c, on a new machine
+     - sign-off: SIGNOFF PASS; every figure that of run P16
+     - +0.292
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 678,570
+     - `clock feed buffers and the margin pass <t20_clock_feed.rst>`_
+   * - T20
+     - ldm_top
+     - as P17: far clock sink groups with a feed buffer on the clock layers, margin pass after the timing ECO
+     - routing stage, figures those of run T19; closure pass, timing ECO, margin pass and sign-off not reached in the session
+     - -1.083 (routed)
+     - -16.275 (routed)
+     - -0.052 (routed, fast)
+     - 0 after iterations
+     - 0 router violations
+     -
+     - `clock feed buffers and the margin pass <t20_clock_feed.rst>`_

@@ -1,0 +1,52 @@
+Clock feed buffers and the margin pass
+======================================
+
+Runs P17 and T20 are a ``make signoff NUM_CORES=6 ROUTE_THREADS=14`` in a fresh clone of commit 68e766c with an empty build folder, on a new machine. Against release 1.0 (runs P16 and T19) the commit changes only the top's closure pass, the router's view of the clock nets and a new margin pass after the timing ECO. The build was cut by the end of the working session before the closure pass finished, so this record holds the causes, the fixes and what was measured up to that point.
+
+Causes
+------
+
+Run T19's slowest clock pin, which also set its flat insertion (5.110 ns) and most of its skew with the derates (0.805 ns), sat on a leaf net that ran from a far-sink buffer of the closure pass, 600 um from its registers, over 1,528 um of Metal3 and Metal4. Of the 4,535 clock nets with two or more pins, 28 were routed more than twice their pin span plus 50 um.
+
+The global router gives the clock layer range of ``set_routing_layers -clock`` only to a net whose signal type is clock and which has no register clock pin (``GlobalRouter::getNetLayerRange`` and ``isNonLeafClock`` in OpenROAD). A leaf net therefore always routes on the signal layers, whatever type the flow gives it. Putting the far-sink nets into the router's clock view, as proposed after run T19, would not have changed their layers.
+
+The capacitance pin of run T19 (``gen_bridge[1].u_bridge.word_select[20]``, 300.8 fF against 300 at sign-off) carried 266 fF on the closure pass's extraction and grew in the timing ECO's reroute, after that stage's electrical repair.
+
+Fixes
+-----
+
+The closure pass still groups the sinks of each slow clock net within 150 um and gives every group but the nearest its own ``sg13g2_buf_8`` at the group's centre. A group more than 300 um from the net's driver now also gets a feed buffer (``sg13g2_buf_16``) 20 um from the driver, towards the group. The net between the two buffers (``clock_feed_net``) drives no register, so it takes Metal5 and TopMetal1, and the leaf net behind the second buffer stays within its group. The router's view of the clock nets now gives the feed nets the clock type. The halfway buffer of the earlier closure pass is gone.
+
+A margin pass (``flow/ldm_top/margin.tcl``, ``make top-margin``) now runs between the timing ECO and the final database. On the timing ECO's own extraction it lists the 1,000 worst slew and capacitance pins to four digits, repairs every pin within 3% of its limit as the closure pass and the timing ECO repair their misses, and routes the changed nets again. It runs in a session of its own, because extraction drops the router's patches from the database in memory. With no pin near a limit it writes the timing ECO's database unchanged.
+
+Checks made before the build
+----------------------------
+
+- The router's choice of layers was tried on the flow's ``gcd`` example for this kit, routed through global routing. In one session a split buffer and a feed buffer went onto a leaf clock net between ``global_route -start_incremental`` and ``-end_incremental``, with the project's view of the clock nets. The feed net came out of the incremental global route with the clock type and its guides on Metal5 and TopMetal1 (4 and 1, the rest via stacks at the pins), and the leaf net behind the split buffer on Metal1 to Metal3.
+- The report parser, now ``extracted_misses`` in ``flow/ldm_top/route_procs.tcl``, was run by hand on a report line without its capacitance and slack and stopped with ``unparsed check line``. On a pin at 292 of 300 fF in a report written by OpenSTA it returned the pin with a 3% margin and nothing without one.
+- CI (``.ci/run`` in a clean clone, empty ``HOME``) passed on commit 68e766c in 19 min 43 s, beside the partition's build.
+
+Partition P17
+-------------
+
+The partition's latency model equals run P16's to the picosecond (1.550 / 1.648 / 1.746 ns at slow, 0.650 / 0.695 / 0.743 ns at fast), and its sign-off, run by ``make signoff`` beside the top's build, gave the figures of run P16::
+
+    SIGNOFF PASS ldm_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    figures: ... die_area_um2=3.3137e+06 ... setup_slack_ns=0.29202 hold_slack_ns=0.032217 ...
+
+On this machine the partition took 1 h 45 min from synthesis to its views, against 50 minutes for run P16. CI ran beside it for its first 20 minutes.
+
+Top T20
+-------
+
+The top's stages up to routing gave the figures of runs T17 to T19: tree stage setup +0.136 ns and hold -0.028 ns at slow, ``hclk`` sinks 2.076 / 2.206 / 2.645 ns after padding, and after detailed routing no open net and::
+
+    routed, corner slow: setup wns -1.083 tns -16.275 hold wns 0.097 tns 0.000
+    routed, corner fast: setup wns 3.882 tns 0.000 hold wns -0.052 tns -0.053
+
+The routing stage took 1 h 51 min on 14 threads, against 51 minutes for run T19, with the partition's sign-off beside it at the lowest priority (``renice 19``) for its first 75 minutes.
+
+Not yet measured
+----------------
+
+The closure pass, the timing ECO, the margin pass, the top's sign-off and the project's own checks had not run when the session ended. Whether the feed buffers bring the slow clock pins, the insertion and the skew within their limits is therefore open, as is whether the margin pass finds the capacitance pin. The build goes on with ``make signoff NUM_CORES=6 ROUTE_THREADS=14`` in the same clone, which takes the finished stages from their hashes.

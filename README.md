@@ -8,6 +8,8 @@ The routed block `ldm_top` of release 1.0 (run T19), Metal1 to Metal4 and the ce
 
 Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and scripts are those of commit 2eb1425, and after it only documents, run records and the wording of the pending list changed. One `make signoff NUM_CORES=6 ROUTE_THREADS=14` built commit 2eb1425 from a clean checkout on an empty build folder in 4 h 13 min (runs P16 and T19), and `make handoff` then built every hand-off view from that build. The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOFF PASS (28 passed). **The top is not signed off**: `signoff run signoff/ldm_top.toml` gives SIGNOFF OPEN (26 passed, open on clocks, electrical and goals), and `make signoff` fails on two of the project's own checks, flat timing (insertion and skew) and the floorplan check (the top's utilization). The top meets setup and hold at sign-off and flat in both modes and passes routing, DRC, LVS, IR drop and equivalence. The release goes out from this routed database, the best so far, with every open item listed below and in [signoff/pending](signoff/pending) with its figure and cause. The die goal cannot be met with the strip sized as it is (four attempts at 54% are on record), so the top will stay unsigned until the strip is rearranged.
 
+Since release 1.0, commit 68e766c changes the top's closure pass and adds a margin pass after the timing ECO, as the fixes for its slow clock edges and its capacitance pin (see Open below). A `make signoff` of that commit in a clean clone (runs P17 and T20, [runs/t20_clock_feed.rst](runs/t20_clock_feed.rst)) gave the partition's sign-off and every top stage up to routing with the figures of release 1.0, and had not reached the changed stages when it was stopped. The figures below are therefore still those of release 1.0.
+
 ## Targets and results
 
 Every figure below is from runs P16 and T19, the release 1.0 build of commit 2eb1425 (`signoff` 1.6d), unless its row names an earlier run that the release build did not measure again. Each stage of that build gave the figures of runs P15 and T18, the previous build of the same scripts, to the picosecond. Bench figures are from the RTL of commit 5e4903b, which is the RTL of every run named here. Runs are recorded in [runs/runs.rst](runs/runs.rst), the release build in [runs/t19_release_build.rst](runs/t19_release_build.rst). Timing is with extracted parasitics, 5% OCV and the uncertainty, slow corner 1.08 V and 125 C for setup, every corner for hold.
@@ -46,8 +48,8 @@ Every figure below is from runs P16 and T19, the release 1.0 build of commit 2eb
 ## Open
 
 - The top is not signed off. Every failing check stands in [signoff/pending](signoff/pending) with its figure.
-- Clock edges and insertion. Eleven clock pins still see edges over 150 ps at typical (315 ps at worst), and the latest of them, a merge skid register, also sets the flat insertion (5.110 ns) and most of the skew with the derates (0.805 ns). Its leaf net runs 1,528 um, mostly on Metal3 and Metal4, from a far-sink buffer of the closure pass 600 um away. 28 clock nets are routed over twice their pin span, because only the port, root and h-tree nets take the clock layer range and every leaf net is routed as a signal net through the crowded strip. Upsizing the driver took the edge only from 432 to 315 ps (runs T17 and T18). The next steps are the far-sink nets in the clock layer range and a buffer at the far registers ([runs/t19_release_build.rst](runs/t19_release_build.rst)).
-- One capacitance pin at 300.8 fF against 300 at sign-off. Its net carried 266 fF on the closure pass's extraction, and its wire grew by 34 fF in the timing ECO's reroute, after that stage's electrical repair. The timing ECO needs a check of its rerouted nets with a margin and a second repair round.
+- Clock edges and insertion. Eleven clock pins still see edges over 150 ps at typical (315 ps at worst) in release 1.0, and the latest of them, a merge skid register, also sets the flat insertion (5.110 ns) and most of the skew with the derates (0.805 ns). Its leaf net runs 1,528 um, mostly on Metal3 and Metal4, from a far-sink buffer of the closure pass 600 um away. The global router gives the clock layers only to clock nets without register clock pins, so every leaf net is routed as a signal net through the crowded strip. The closure pass of commit 68e766c therefore gives each far group of registers a buffer at the group and a feed buffer beside the driver, and the net between them takes Metal5 and TopMetal1 (tried on the flow's example design; not yet built on this design, [runs/t20_clock_feed.rst](runs/t20_clock_feed.rst)).
+- One capacitance pin at 300.8 fF against 300 at sign-off. Its net carried 266 fF on the closure pass's extraction, and its wire grew by 34 fF in the timing ECO's reroute, after that stage's electrical repair. The margin pass of commit 68e766c repairs every pin within 3% of a slew or capacitance limit on the timing ECO's extraction; it is not yet built on this design.
 - The top's strip is sized for 43% against 54%. Four attempts at 54% are on record (T4, T8, T12), and the die-area goal is missed with it. After the timing ECO the placement is 43.51% full, just over the half point above its sizing that the floorplan check allows.
 - The closure pass and the timing ECO each route about 1,000 to 3,400 nets again. A first version of the timing ECO padded the `hclk` branches with 329 buffers among the staging registers, and its detailed routing stalled at about 120 shorts (run T18).
 - In the release build the sign-off runs found no locked limits beside the clone, so their lock check was not applicable. The same configurations pass the lock check in this repository and in CI (`signoff run --only lock`).
@@ -83,7 +85,7 @@ The project needs the machine's `signoff` command, which is its sign-off, OpenRO
 |---|---|
 | `make -j3 ci` | the test command: the model's self-test and the four-state reset simulation, both benches with coverage and mutants under `signoff`, both levels through placement with `signoff run --early` and the floorplan check |
 | `make channel-gds channel-abstract` | the partition through routing, ECO, final database, GDS and its views for the top (LEF, Liberty one corner a session, clock latency model) |
-| `make top-gds` | the top through its clock tree, routing, ECO, closure pass, timing ECO, final database and GDS (`ROUTE_THREADS=14` gives the detailed router 14 threads, as in the release build) |
+| `make top-gds` | the top through its clock tree, routing, ECO, closure pass, timing ECO, margin pass, final database and GDS (`ROUTE_THREADS=14` gives the detailed router 14 threads, as in the release build) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on the partition (beside the top's build) and on the top (fed at points taken from its final grid), a comparison of those points with `signoff/ldm_top.sources.toml`, and the project's own checks and their bad inputs. Every step runs even after one has failed, a summary line per step follows, and make fails if any step failed |
 | `make handoff` | the hand-off views of both levels in `build/handoff` from the final databases: GDS, LEF, netlist, Liberty and SPEF at slow, typical and fast, the SDC of each mode, the partition's clock latency model and port budgets, and a `README.txt` with each file's source, the commit and the date |
 | `make reset-x`, `make channel-scan-shift top-scan-shift`, `make flat-timing hold-area final-checks` | the project's own checks, each also run on a bad input by `make own-check-cases` |
