@@ -405,7 +405,7 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
    * - T20
      - ldm_top
      - as P17: far clock sink groups with a feed buffer on the clock layers, margin pass after the timing ECO
-     - routing stage, figures those of run T19; closure pass, timing ECO, margin pass and sign-off not reached in the session
+     - routing stage and ECO, figures those of run T19; closure pass cut in its reroute (69 feed buffers in); timing ECO, margin pass and sign-off not reached
      - -1.083 (routed)
      - -16.275 (routed)
      - -0.052 (routed, fast)

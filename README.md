@@ -8,7 +8,7 @@ The routed block `ldm_top` of release 1.0 (run T19), Metal1 to Metal4 and the ce
 
 Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and scripts are those of commit 2eb1425, and after it only documents, run records and the wording of the pending list changed. One `make signoff NUM_CORES=6 ROUTE_THREADS=14` built commit 2eb1425 from a clean checkout on an empty build folder in 4 h 13 min (runs P16 and T19), and `make handoff` then built every hand-off view from that build. The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOFF PASS (28 passed). **The top is not signed off**: `signoff run signoff/ldm_top.toml` gives SIGNOFF OPEN (26 passed, open on clocks, electrical and goals), and `make signoff` fails on two of the project's own checks, flat timing (insertion and skew) and the floorplan check (the top's utilization). The top meets setup and hold at sign-off and flat in both modes and passes routing, DRC, LVS, IR drop and equivalence. The release goes out from this routed database, the best so far, with every open item listed below and in [signoff/pending](signoff/pending) with its figure and cause. The die goal cannot be met with the strip sized as it is (four attempts at 54% are on record), so the top will stay unsigned until the strip is rearranged.
 
-Since release 1.0, commit 68e766c changes the top's closure pass and adds a margin pass after the timing ECO, as the fixes for its slow clock edges and its capacitance pin (see Open below). A `make signoff` of that commit in a clean clone (runs P17 and T20, [runs/t20_clock_feed.rst](runs/t20_clock_feed.rst)) gave the partition's sign-off and every top stage up to routing with the figures of release 1.0, and had not reached the changed stages when it was stopped. The figures below are therefore still those of release 1.0.
+Since release 1.0, commit 68e766c changes the top's closure pass and adds a margin pass after the timing ECO, as the fixes for its slow clock edges and its capacitance pin (see Open below). A `make signoff` of that commit in a clean clone (runs P17 and T20, [runs/t20_clock_feed.rst](runs/t20_clock_feed.rst)) gave the partition's sign-off and every top stage up to the ECO with the figures of release 1.0, and was stopped in the closure pass's reroute, after it had put in 69 feed buffers. The figures below are therefore still those of release 1.0.
 
 ## Targets and results
 
