@@ -46,7 +46,7 @@ The top's stages up to routing gave the figures of runs T17 to T19: tree stage s
 
 The routing stage took 1 h 51 min on 14 threads, against 51 minutes for run T19, with the partition's sign-off beside it at the lowest priority (``renice 19``) for its first 75 minutes.
 
-The ECO gave run T19's figures on its own extraction (``func_slow`` setup -0.225 ns, hold +0.174 ns; three h-tree nets open after the first reroute and none after the second) and took 1 h 29 min.
+The ECO gave run T19's figures on its own extraction (``func_slow`` setup -0.225 ns, hold +0.174 ns; three h-tree nets open after the first reroute and none after the second) and took about 1 h 30 min.
 
 Closure pass, up to its reroute
 -------------------------------
