@@ -76,6 +76,18 @@ def chain_lengths(chains, partition_chains):
     return lengths
 
 
+# Partition flops come ahead of the top's own flops, in the order of the chain's partition lines.
+def listed_flops(chains, partition_chains):
+    flops = {}
+    for chain, entry in chains.items():
+        flops[chain] = []
+        for instance in entry["partitions"]:
+            for name in partition_chains[chain]["flops"]:
+                flops[chain].append((f"dut.{verilog_name(instance)}.{verilog_name(name)}.Q", f"{instance}.{name}"))
+        flops[chain] += [(f"dut.{verilog_name(name)}.Q", name) for name in entry["flops"]]
+    return flops
+
+
 def module_ports(text, module):
     match = re.search(rf"^module {re.escape(module)}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
     if not match:
@@ -121,6 +133,7 @@ def set_pin(text, name, pin, net):
 #   bypass CHAIN POSITION   the flop shifts from the input of the flop before it, which drops out
 #   extra CHAIN POSITION    a new flop goes in ahead of the flop
 #   unknown CHAIN POSITION  the flop's scan input is gated by a flop that is never clocked or reset
+#   swap CHAIN POSITION     the flop and the flop after it trade places, so the chain keeps its length
 def apply_case(text, case, chains):
     for line in open(case):
         fields = line.split()
@@ -152,6 +165,13 @@ def apply_case(text, case, chains):
             text = set_pin(text, flop, "SCD", "scan_case_gated")
             end = text.index("endmodule", instance_span(text, flop)[1])
             text = text[:end] + " wire scan_case_unclocked_q;\n wire scan_case_gated;\n" + instances + text[end:]
+        elif action == "swap":
+            if position + 2 > len(flops):
+                fail(f"{case}: chain {chain} has no flop after flop {position + 1}")
+            second, third = flops[position], flops[position + 1]
+            nets = [pin_net(text, name, "SCD") for name in (flop, second, third)]
+            for name, net in zip((second, third, flop), nets):
+                text = set_pin(text, name, "SCD", net + " ")
         else:
             fail(f"{case}: unknown edit {action}")
         print(f"case {os.path.basename(case)}: {action} at flop {position} of chain {chain} ({flop})")
@@ -192,7 +212,7 @@ def run(command, log):
         fail(f"{command[0]} failed, see {log}")
 
 
-def bench(top, ports, chains, lengths, cycles):
+def bench(top, ports, chains, lengths, flops, flop_names, cycles):
     count = len(chains)
     order = sorted(chains)
     lines = [
@@ -202,6 +222,8 @@ def bench(top, ports, chains, lengths, cycles):
         f"  localparam int CYCLES = {cycles};",
         f"  localparam int LENGTH [CHAINS] = '{{{', '.join(str(lengths[chain]) for chain in order)}}};",
         f"  localparam int NUMBER [CHAINS] = '{{{', '.join(str(chain) for chain in order)}}};",
+        f"  localparam int LONGEST = {max(lengths.values())};",
+        f"  localparam string NAMES = \"{flop_names}\";",
         "",
         "  logic clock = 1'b0;",
     ]
@@ -221,12 +243,36 @@ def bench(top, ports, chains, lengths, cycles):
         "",
         "  bit sent [CHAINS][CYCLES];",
         "  bit seen [CHAINS][CYCLES];",
+        "  bit held [CHAINS][LONGEST];",
+        "  bit misplaced [CHAINS][LONGEST];",
         "",
         f"  {top} dut (",
         ",\n".join(f"    {connection}" for connection in connections),
         "  );",
         "",
         f"  always #{PERIOD_NS // 2} clock = ~clock;",
+        "",
+        "  function automatic string flop_name(int chain, int position);",
+        "    int file;",
+        "    int number;",
+        "    int place;",
+        "    string name;",
+        "    file = $fopen(NAMES, \"r\");",
+        "    while ($fscanf(file, \"%d %d %s\", number, place, name) == 3)",
+        "      if (number == chain && place == position) begin",
+        "        $fclose(file);",
+        "        return name;",
+        "      end",
+        "    $fclose(file);",
+        "    return \"not listed\";",
+        "  endfunction",
+        "",
+        "  task automatic capture();",
+    ]
+    for index, chain in enumerate(order):
+        lines += [f"    held[{index}][{position}] = {reference};" for position, (reference, _) in enumerate(flops[chain])]
+    lines += [
+        "  endtask",
         "",
         "  function automatic int delay_found(int chain);",
         "    for (int delay = 0; delay + 64 <= CYCLES; delay++) begin",
@@ -245,6 +291,8 @@ def bench(top, ports, chains, lengths, cycles):
         "    int failures;",
         "    int wrong;",
         "    int delay;",
+        "    int out_of_order;",
+        "    int first;",
         "",
         "    failures = 0;",
         "    for (int chain = 0; chain < CHAINS; chain++)",
@@ -257,6 +305,14 @@ def bench(top, ports, chains, lengths, cycles):
     for index, chain in enumerate(order):
         lines.append(f"      seen[{index}][cycle] = {chains[chain]['out']};")
     lines += [
+        "",
+        "      // the flop at position P holds the bit sent P cycles ago",
+        "      capture();",
+        "      for (int chain = 0; chain < CHAINS; chain++)",
+        "        for (int position = 1; position <= LENGTH[chain] && position <= cycle; position++)",
+        "          if (held[chain][position - 1] != sent[chain][cycle - position])",
+        "            misplaced[chain][position - 1] = 1'b1;",
+        "",
         "      for (int chain = 0; chain < CHAINS; chain++) begin",
         "        state[chain] ^= state[chain] << 13;",
         "        state[chain] ^= state[chain] >> 17;",
@@ -275,9 +331,24 @@ def bench(top, ports, chains, lengths, cycles):
         "      wrong = 0;",
         "      for (int cycle = LENGTH[chain]; cycle < CYCLES; cycle++)",
         "        wrong += int'(seen[chain][cycle] != sent[chain][cycle - LENGTH[chain]]);",
-        "      if (wrong == 0) begin",
-        "        $display(\"chain %0d: pass, %0d flops, %0d bits out intact\", NUMBER[chain], LENGTH[chain],",
-        "          CYCLES - LENGTH[chain]);",
+        "      out_of_order = 0;",
+        "      first = 0;",
+        "      for (int position = 1; position <= LENGTH[chain]; position++)",
+        "        if (misplaced[chain][position - 1]) begin",
+        "          out_of_order++;",
+        "          if (first == 0)",
+        "            first = position;",
+        "        end",
+        "",
+        "      // The order is reported only on a chain of the right length, because a flop too many or too few",
+        "      // puts every flop behind it out of place.",
+        "      if (wrong == 0 && out_of_order == 0) begin",
+        "        $display(\"chain %0d: pass, %0d flops in listed order, %0d bits out intact\", NUMBER[chain],",
+        "          LENGTH[chain], CYCLES - LENGTH[chain]);",
+        "      end else if (wrong == 0) begin",
+        "        failures++;",
+        "        $display(\"chain %0d: FAIL, %0d of %0d flops out of listed order, the first at position %0d (%s)\",",
+        "          NUMBER[chain], out_of_order, LENGTH[chain], first, flop_name(NUMBER[chain], first));",
         "      end else begin",
         "        delay = delay_found(chain);",
         "        failures++;",
@@ -352,7 +423,14 @@ def main():
             if port.split("[")[0] not in port_names:
                 fail(f"{arguments.top} has no port {port}")
     bench_file = os.path.join(arguments.work, "scan_shift_bench.sv")
-    open(bench_file, "w").write(bench(arguments.top, ports, chains, lengths, cycles))
+    flops = listed_flops(chains, partition_chains)
+
+    # The bench reads flop names from a file, because g++ takes half an hour over a table of 20,000 strings.
+    flop_names = os.path.abspath(os.path.join(arguments.work, "flops.txt"))
+    with open(flop_names, "w") as listing:
+        for chain in sorted(flops):
+            listing.writelines(f"{chain} {position} {name}\n" for position, (_, name) in enumerate(flops[chain], 1))
+    open(bench_file, "w").write(bench(arguments.top, ports, chains, lengths, flops, flop_names, cycles))
 
     # build
     objects = os.path.join(arguments.work, "obj")
