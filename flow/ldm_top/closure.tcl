@@ -115,12 +115,12 @@ timing_view
 # Sign-off allows 150 ps at a clock pin at typical, about 0.2 ns at slow. Some leaf nets reach
 # registers up to 1.8 mm apart, so the sinks of such a net are grouped within 150 um, and every group
 # but the one nearest the driver gets a buffer of its own. A group more than 300 um from the driver
-# gets a second, feed buffer beside the driver. The global router gives the clock layers only to clock
-# nets without register clock pins, so only the feed net between the two buffers takes Metal5 and
-# TopMetal1. A single buffer halfway left a leaf wire of up to 600 um on the signal layers, which the
-# router detoured through the strip to 1.5 mm (run T19). The buffers go in ahead of the padding below,
-# so that it sees them. Run T17 padded first, and sign-off then found its latest hclk sink 0.235 ns
-# later than the padding had judged it.
+# also gets a drive buffer beside the driver, so that a long or detoured wire between the two never
+# reaches a register clock pin. The net between them stays on the signal layers. On the clock layers
+# alone it found no Metal5 along the strip by the channel between u_channel0 and u_channel1, and it
+# and the nets around it were routed up to 10 mm (run T20). The buffers go in ahead of the padding
+# below, so that it sees them. Run T17 padded first, and sign-off then found its latest hclk sink
+# 0.235 ns later than the padding had judged it.
 set slow_nets {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > 0.2} {
@@ -128,7 +128,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set split 0
-set feeds 0
+set drives 0
 foreach name [dict keys $slow_nets] {
   set net [get_nets $name]
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
@@ -159,16 +159,16 @@ foreach name [dict keys $slow_nets] {
     set distance [expr {abs($x * $dbu - $driver_x) + abs($y * $dbu - $driver_y)}]
     if {$distance > 300 * $dbu} {
       set step [expr {20.0 * $dbu / $distance}]
-      set feed_x [expr {($driver_x + ($x * $dbu - $driver_x) * $step) / $dbu}]
-      set feed_y [expr {($driver_y + ($y * $dbu - $driver_y) * $step) / $dbu}]
+      set drive_x [expr {($driver_x + ($x * $dbu - $driver_x) * $step) / $dbu}]
+      set drive_y [expr {($driver_y + ($y * $dbu - $driver_y) * $step) / $dbu}]
       insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [get_full_name $split_buffer]/A] \
-        -buffer_name clock_feed -net_name clock_feed_net -location [list $feed_x $feed_y]
-      incr feeds
+        -buffer_name clock_drive -net_name clock_drive_net -location [list $drive_x $drive_y]
+      incr drives
     }
   }
 }
 puts "closure: [dict size $slow_nets] clock nets with edges over 0.2 ns at slow, $split buffers at their far sinks,\
-  $feeds of them with a feed buffer"
+  $drives of them with a drive buffer"
 
 sta::worst_slack_cmd max
 foreach channel $channels time $pin_times {
