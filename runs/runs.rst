@@ -405,11 +405,11 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
    * - T20
      - ldm_top
      - as P17: far clock sink groups with a feed buffer on the clock layers, margin pass after the timing ECO
-     - routing stage and ECO, figures those of run T19; closure pass cut in its reroute (69 feed buffers in); timing ECO, margin pass and sign-off not reached
-     - -1.083 (routed)
-     - -16.275 (routed)
-     - -0.052 (routed, fast)
+     - routing stage and ECO with the figures of run T19; closure pass failed: 27 nets routed 7 to 10 mm by the channel between ``u_channel0`` and ``u_channel1``, 8 of them feed nets held to Metal5 and TopMetal1; timing ECO stopped, margin pass and sign-off not reached
+     - -9.083 (closure pass)
+     - -446.53 (closure pass)
+     - -7.291 (closure pass, slow)
      - 0 after iterations
-     - 0 router violations
+     - 6 router violations left after the closure pass's iterations
      -
      - `clock feed buffers and the margin pass <t20_clock_feed.rst>`_

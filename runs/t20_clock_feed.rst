@@ -1,7 +1,7 @@
 Clock feed buffers and the margin pass
 ======================================
 
-Runs P17 and T20 are a ``make signoff NUM_CORES=6 ROUTE_THREADS=14`` in a fresh clone of commit 68e766c with an empty build folder, on a new machine. Against release 1.0 (runs P16 and T19) the commit changes only the top's closure pass, the router's view of the clock nets and a new margin pass after the timing ECO. The build was cut by the end of the working session in the closure pass's reroute, so this record holds the causes, the fixes and what was measured up to that point.
+Runs P17 and T20 are a ``make signoff NUM_CORES=6 ROUTE_THREADS=14`` in a fresh clone of commit 68e766c with an empty build folder, on a new machine. Against release 1.0 (runs P16 and T19) the commit changes only the top's closure pass, the router's view of the clock nets and a new margin pass after the timing ECO. The first working session ended in the closure pass's reroute, and the next one ran ``make signoff`` again in the same clone, which took the finished stages from their hashes. The closure pass then routed badly, and the build was stopped in the timing ECO.
 
 Causes
 ------
@@ -48,8 +48,8 @@ The routing stage took 1 h 51 min on 14 threads, against 51 minutes for run T19,
 
 The ECO gave run T19's figures on its own extraction (``func_slow`` setup -0.225 ns, hold +0.174 ns; three h-tree nets open after the first reroute and none after the second) and took about 1 h 30 min.
 
-Closure pass, up to its reroute
--------------------------------
+Closure pass
+------------
 
 The closure pass found the 57 slow clock nets of run T18 and put in the same 113 far-sink buffers, 69 of them with a feed buffer::
 
@@ -57,9 +57,34 @@ The closure pass found the 57 slow clock nets of run T18 and put in the same 113
     closure: 393 padding buffers in, top sinks 4.641 4.755 4.970 ns at slow, partitions' mean sink 4.779 ns
     closure: 3960 nets to route again
 
-On the pass's estimates the latest top sink is 0.093 ns later than in run T18 (4.877 ns), since each far group now has two buffers ahead of it and the new nets are judged on placement estimates. The pass then routes 3,960 nets again, against 3,400 in run T18. The session ended during that reroute.
+The first incremental global route already ended with congestion (``GRT-0115``). Detailed routing stopped at 6 violations after its iterations, two antenna rounds put diodes on 53 and 6 nets, and a second open-net round rerouted two h-tree nets. The extraction then found no open or unrouted net, but::
 
-Not yet measured
-----------------
+    closure, func_slow: setup wns -9.083 hold wns -7.291
+    closure, func_fast: setup wns 0.994 hold wns -4.995
 
-The closure pass's routed result, the timing ECO, the margin pass, the top's sign-off and the project's own checks had not run when the session ended. Whether the feed buffers bring the slow clock pins, the insertion and the skew within their limits is therefore open, as is whether the margin pass finds the capacitance pin. The build goes on with ``make signoff NUM_CORES=6 ROUTE_THREADS=14`` in the same clone, which takes the finished stages from their hashes.
+against +0.014 ns of setup and +0.012 ns of hold at slow, and -0.046 ns of hold at fast, at the same point of run T18. The worst setup path crosses three nets of over 1.1 pF each, whose drivers see 3 ns of delay, and the latest ``hclk`` sink came at 9.038 ns. The session's own count of routed wire per net (the wire decoder of OpenDB on ``closure.odb`` and on the ECO's ``eco.odb``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - nets routed over twice their pin span plus 500 um
+     - longest such net
+     - TopMetal1 wire
+   * - ECO (as run T19)
+     - 23, all under 2.1 mm
+     - 2,087 um for a 585 um span
+     - 7,140 um
+   * - closure pass of T20
+     - 59, 27 of them 7 to 10 mm long
+     - 10,341 um for a 1,890 um span (a feed net)
+     - 46,024 um
+
+All 27 nets over 7 mm lie between x = 1,096 and 2,999 um, in the strip below the channel between ``u_channel0`` and ``u_channel1``: 8 feed nets, 16 ``hclk`` nets of the staging registers' clock gates and 3 data nets. The antenna round's global route put 1,386 of its 1,558 units of overflow between x = 1,250 and 1,750 um. The feed nets, held to Metal5 and TopMetal1, found no Metal5 left along the strip there, and the router took them and the nets around them north along the channel between the partitions and back. The 69 feed nets carry 45,697 um of Metal5 and 38,884 um more TopMetal1 than the ECO's database holds in all.
+
+The timing ECO began on this database (14 top sinks over 5.018 ns, 8,137 nets to route again) and was stopped. The margin pass, sign-off and the project's own checks did not run on T20.
+
+Fix
+---
+
+The net between a far group's buffer and the buffer beside the driver now stays on the signal layers (commit 2c25da2). The buffer beside the driver stays, as a drive buffer (``clock_drive``), so that a long or detoured wire still ends at a buffer and not at a register clock pin. The router's view in ``flow/ldm_top/setup.tcl`` still names ``clock_feed_net``, which now matches no net; it is left as it is because a change there rebuilds every top stage. Run T21 builds that commit from this clone's routing stage onwards.
