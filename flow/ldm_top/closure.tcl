@@ -114,13 +114,11 @@ timing_view
 # slow clock edges
 # Sign-off allows 150 ps at a clock pin at typical, about 0.2 ns at slow. Some leaf nets reach
 # registers up to 1.8 mm apart, so the sinks of such a net are grouped within 150 um, and every group
-# but the one nearest the driver gets a buffer of its own. A group more than 300 um from the driver
-# also gets a drive buffer beside the driver, so that a long or detoured wire between the two never
-# reaches a register clock pin. The net between them stays on the signal layers. On the clock layers
-# alone it found no Metal5 along the strip by the channel between u_channel0 and u_channel1, and it
-# and the nets around it were routed up to 10 mm (run T20). The buffers go in ahead of the padding
-# below, so that it sees them. Run T17 padded first, and sign-off then found its latest hclk sink
-# 0.235 ns later than the padding had judged it.
+# but the one nearest the driver gets a buffer of its own. A buffer more than 300 um from the driver
+# goes halfway along the wire, because one among the far sinks left the whole wire ahead of it, and
+# its sinks came 0.4 ns after the rest of their clock (run T16). The buffers go in ahead of the
+# padding below, so that it sees them. Run T17 padded first, and sign-off then found its latest hclk
+# sink 0.235 ns later than the padding had judged it.
 set slow_nets {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > 0.2} {
@@ -128,7 +126,6 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set split 0
-set drives 0
 foreach name [dict keys $slow_nets] {
   set net [get_nets $name]
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
@@ -153,22 +150,16 @@ foreach name [dict keys $slow_nets] {
   foreach group $groups {
     if {$group eq $nearest} continue
     lassign [centre_of [lmap load $group { lindex $load 2 }]] x y
-    set split_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group { lindex $load 2 }] \
-      -buffer_name clock_split -net_name clock_split_net -location [list $x $y]]
-    incr split
-    set distance [expr {abs($x * $dbu - $driver_x) + abs($y * $dbu - $driver_y)}]
-    if {$distance > 300 * $dbu} {
-      set step [expr {20.0 * $dbu / $distance}]
-      set drive_x [expr {($driver_x + ($x * $dbu - $driver_x) * $step) / $dbu}]
-      set drive_y [expr {($driver_y + ($y * $dbu - $driver_y) * $step) / $dbu}]
-      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [get_full_name $split_buffer]/A] \
-        -buffer_name clock_drive -net_name clock_drive_net -location [list $drive_x $drive_y]
-      incr drives
+    if {abs($x * $dbu - $driver_x) + abs($y * $dbu - $driver_y) > 300 * $dbu} {
+      set x [expr {($x + $driver_x / double($dbu)) / 2}]
+      set y [expr {($y + $driver_y / double($dbu)) / 2}]
     }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $group { lindex $load 2 }] -buffer_name clock_split \
+      -net_name clock_split_net -location [list $x $y]
+    incr split
   }
 }
-puts "closure: [dict size $slow_nets] clock nets with edges over 0.2 ns at slow, $split buffers at their far sinks,\
-  $drives of them with a drive buffer"
+puts "closure: [dict size $slow_nets] clock nets with edges over 0.2 ns at slow, $split buffers at their far sinks"
 
 sta::worst_slack_cmd max
 foreach channel $channels time $pin_times {
