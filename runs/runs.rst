@@ -413,3 +413,14 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - 6 router violations left after the closure pass's iterations
      -
      - `clock feed buffers and the margin pass <t20_clock_feed.rst>`_
+   * - T21
+     - ldm_top
+     - commit 2c25da2 in T20's clone from the closure pass on: the net behind each drive buffer on the signal layers
+     - closure pass failed as in T20: 63 strip nets routed over twice their span plus 500 um, up to 10,117 um, round ``u_channel0``; from the same ECO database, the first global route of release 1.0's closure pass sent no strip net out of the strip and this one 35; timing ECO stopped
+     - -9.878 (closure pass)
+     - -512.63 (closure pass)
+     - -6.995 (closure pass, slow)
+     - congestion at the first incremental route (``GRT-0115``)
+     - 0 router violations
+     -
+     - `drive buffers on the signal layers <t21_drive_buffers.rst>`_

@@ -34,6 +34,10 @@ The partition's latency model equals run P16's to the picosecond (1.550 / 1.648 
     SIGNOFF PASS ldm_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
     figures: ... die_area_um2=3.3137e+06 ... setup_slack_ns=0.29202 hold_slack_ns=0.032217 ...
 
+Its RTL check (``rtl``) passed as in run P16, but left 64 of 12,124 compare points resting on 20,000 random cycles rather than a proof, against 6 in run P16::
+
+    note: not a full proof: 64 of 12124 compare points rest on 20000 random cycles (u_cancel.enh_cell_i[0], u_cancel.enh_cell_i[10], u_cancel.enh_cell_i[11] and 61 more)
+
 On this machine the partition took 1 h 45 min from synthesis to its views, against 50 minutes for run P16. CI ran beside it for its first 20 minutes.
 
 Top T20
@@ -80,11 +84,11 @@ against +0.014 ns of setup and +0.012 ns of hold at slow, and -0.046 ns of hold 
      - 10,341 um for a 1,890 um span (a feed net)
      - 46,024 um
 
-All 27 nets over 7 mm lie between x = 1,096 and 2,999 um, in the strip below the channel between ``u_channel0`` and ``u_channel1``: 8 feed nets, 16 ``hclk`` nets of the staging registers' clock gates and 3 data nets. The antenna round's global route put 1,386 of its 1,558 units of overflow between x = 1,250 and 1,750 um. The feed nets, held to Metal5 and TopMetal1, found no Metal5 left along the strip there, and the router took them and the nets around them north along the channel between the partitions and back. The 69 feed nets carry 45,697 um of Metal5 and 38,884 um more TopMetal1 than the ECO's database holds in all.
+All 27 nets over 7 mm lie between x = 1,096 and 2,999 um, in the strip below the channel between ``u_channel0`` and ``u_channel1``: 8 feed nets, 16 ``hclk`` nets of the staging registers' clock gates and 3 data nets. The antenna round's global route put 1,386 of its 1,558 units of overflow between x = 1,250 and 1,750 um. The first reading was that the feed nets, held to Metal5 and TopMetal1, found no Metal5 left along the strip there, and that the router took them and the nets around them north along the channel between the partitions. Run T21 showed otherwise: with the same nets on the signal layers the same detours came back, each running round the whole of ``u_channel0``, and the buffers beside the drivers were the cause (`drive buffers on the signal layers <t21_drive_buffers.rst>`_). The 69 feed nets carry 45,697 um of Metal5 and 38,884 um more TopMetal1 than the ECO's database holds in all.
 
 The timing ECO began on this database (14 top sinks over 5.018 ns, 8,137 nets to route again) and was stopped. The margin pass, sign-off and the project's own checks did not run on T20.
 
 Fix
 ---
 
-The net between a far group's buffer and the buffer beside the driver now stays on the signal layers (commit 2c25da2). The buffer beside the driver stays, as a drive buffer (``clock_drive``), so that a long or detoured wire still ends at a buffer and not at a register clock pin. The router's view in ``flow/ldm_top/setup.tcl`` still names ``clock_feed_net``, which now matches no net; it is left as it is because a change there rebuilds every top stage. Run T21 builds that commit from this clone's routing stage onwards.
+Commit 2c25da2 kept the net between a far group's buffer and the buffer beside the driver on the signal layers, and run T21 built it. It failed in the same way, so commit 2e01652 restores the closure pass of release 1.0. The router's view in ``flow/ldm_top/setup.tcl`` still names ``clock_feed_net``, which now matches no net; it is left as it is because a change there rebuilds every top stage.

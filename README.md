@@ -8,7 +8,7 @@ The routed block `ldm_top` of release 1.0 (run T19), Metal1 to Metal4 and the ce
 
 Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and scripts are those of commit 2eb1425, and after it only documents, run records and the wording of the pending list changed. One `make signoff NUM_CORES=6 ROUTE_THREADS=14` built commit 2eb1425 from a clean checkout on an empty build folder in 4 h 13 min (runs P16 and T19), and `make handoff` then built every hand-off view from that build. The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOFF PASS (28 passed). **The top is not signed off**: `signoff run signoff/ldm_top.toml` gives SIGNOFF OPEN (26 passed, open on clocks, electrical and goals), and `make signoff` fails on two of the project's own checks, flat timing (insertion and skew) and the floorplan check (the top's utilization). The top meets setup and hold at sign-off and flat in both modes and passes routing, DRC, LVS, IR drop and equivalence. The release goes out from this routed database, the best so far, with every open item listed below and in [signoff/pending](signoff/pending) with its figure and cause. The die goal cannot be met with the strip sized as it is (four attempts at 54% are on record), so the top will stay unsigned until the strip is rearranged.
 
-Since release 1.0, commit 68e766c changed the top's closure pass and added a margin pass after the timing ECO, as the fixes for its slow clock edges and its capacitance pin (see Open below). A `make signoff` of that commit in a clean clone (runs P17 and T20, [runs/t20_clock_feed.rst](runs/t20_clock_feed.rst)) gave the partition's sign-off and every top stage up to the ECO with the figures of release 1.0, but its closure pass failed: the new feed nets, held to Metal5 and TopMetal1, found no room along the strip by the channel between `u_channel0` and `u_channel1`, and 27 nets there were routed 7 to 10 mm (setup -9.083 ns at slow on the pass's extraction). Commit 2c25da2 keeps those nets on the signal layers. The figures below are still those of release 1.0.
+Since release 1.0, two changes to the top's closure pass were built from the same ECO database and both failed: a feed net on the clock layers ahead of each far clock sink group (run T20, [runs/t20_clock_feed.rst](runs/t20_clock_feed.rst)) and a drive buffer beside the driver on the signal layers (run T21, [runs/t21_drive_buffers.rst](runs/t21_drive_buffers.rst)). In both the buffers beside the drivers filled the strip by the staging registers, and the router sent nets of the strip round `u_channel0`, up to 10 mm long (setup -9.083 and -9.878 ns at slow on the pass's extraction). Commit 2e01652 restores the closure pass of release 1.0. The margin pass that commit 68e766c added after the timing ECO stays in the flow but has not yet run on this design. The figures below are still those of release 1.0.
 
 ## Targets and results
 
@@ -48,15 +48,16 @@ Every figure below is from runs P16 and T19, the release 1.0 build of commit 2eb
 ## Open
 
 - The top is not signed off. Every failing check stands in [signoff/pending](signoff/pending) with its figure.
-- Clock edges and insertion. Eleven clock pins still see edges over 150 ps at typical (315 ps at worst) in release 1.0, and the latest of them, a merge skid register, also sets the flat insertion (5.110 ns) and most of the skew with the derates (0.805 ns). Its leaf net runs 1,528 um, mostly on Metal3 and Metal4, from a far-sink buffer of the closure pass 600 um away. The global router gives the clock layers only to clock nets without register clock pins, so every leaf net is routed as a signal net through the crowded strip. Putting the wire ahead of a far group's buffer onto the clock layers failed (run T20), so the closure pass now gives each far group a buffer at the group and a drive buffer beside the driver, with the net between them on the signal layers, so that a detoured wire ends at a buffer and not at a register clock pin. This is not yet built to sign-off.
+- Clock edges and insertion. Eleven clock pins still see edges over 150 ps at typical (315 ps at worst) in release 1.0, and the latest of them, a merge skid register, also sets the flat insertion (5.110 ns) and most of the skew with the derates (0.805 ns). Its leaf net runs 1,528 um, mostly on Metal3 and Metal4, from a far-sink buffer of the closure pass 600 um away. The global router gives the clock layers only to clock nets without register clock pins, so every leaf net is routed as a signal net through the crowded strip. A second buffer beside the driver, with its net on the clock layers (T20) or on the signal layers (T21), made room for neither in the strip by the staging registers, so a fix needs room there first.
 - One capacitance pin at 300.8 fF against 300 at sign-off. Its net carried 266 fF on the closure pass's extraction, and its wire grew by 34 fF in the timing ECO's reroute, after that stage's electrical repair. The margin pass of commit 68e766c repairs every pin within 3% of a slew or capacitance limit on the timing ECO's extraction; it is not yet built on this design.
 - The top's strip is sized for 43% against 54%. Four attempts at 54% are on record (T4, T8, T12), and the die-area goal is missed with it. After the timing ECO the placement is 43.51% full, just over the half point above its sizing that the floorplan check allows.
 - The closure pass and the timing ECO each route about 1,000 to 3,400 nets again. A first version of the timing ECO padded the `hclk` branches with 329 buffers among the staging registers, and its detailed routing stalled at about 120 shorts (run T18).
 - In the release build the sign-off runs found no locked limits beside the clone, so their lock check was not applicable. The same configurations pass the lock check in this repository and in CI (`signoff run --only lock`).
 - The top's mutants pass at exactly the bar (26 of 30). Survivor "top 25" in a cancel unit's stall condition meets a directed stall phase of the bench and still survives, because no rule of the specification tells its later tuple entry apart ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
 - The scan shift simulation runs without delays. Since commit 0306da5 it also checks every flop's place in its chain against the listing, and the bad input `tests/cases/scan_shift/swapped_flops.case` fails it. That version has passed on the partition's final netlist of run P17 and on a top netlist written from the ECO database of run T20, not yet on a final top netlist.
-- Sign-off compares the synthesized netlists with the RTL only with `scan_en` at 0, and in the partition 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P16). The final netlists are proved equal to the synthesized ones.
+- Sign-off compares the synthesized netlists with the RTL only with `scan_en` at 0, and in the partition 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P16), 64 in run P17 from the same RTL and scripts on a slower machine. The final netlists are proved equal to the synthesized ones.
 - The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
+- The router's clock view in `flow/ldm_top/setup.tcl` still names `clock_feed_net`, which matches no net since the closure pass of release 1.0 came back. It stays until the next full top build, because any change to that file rebuilds every top stage.
 - The two demappers have about 20 lines of the same shape, and the partition's ECO still routes globally in full.
 
 ## Layout of the repository
