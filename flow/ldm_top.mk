@@ -110,7 +110,7 @@ $(top_build)/timing_eco.hash: flow/ldm_top/timing_eco.tcl flow/ldm_top/open_nets
 top_timing_eco_parasitics := $(addprefix $(top_build)/timing_eco_,slow.spef fast.spef)
 $(top_timing_eco_parasitics): $(top_build)/timing_eco.odb ;
 
-$(top_build)/margin.hash: flow/ldm_top/margin.tcl flow/ldm_top/open_nets.tcl flow/layout_procs.tcl flow/ldm_top/route_procs.tcl \
+$(top_build)/margin.hash: flow/ldm_top/margin.tcl flow/ldm_top/open_nets.tcl flow/clock_procs.tcl flow/layout_procs.tcl flow/ldm_top/route_procs.tcl \
     constraints/ldm_top.shift.sdc $(top_common) $(top_build)/timing_eco.odb $(top_timing_eco_parasitics) FORCE
 	$(top_hash)
 
