@@ -424,3 +424,25 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - 0 router violations
      -
      - `drive buffers on the signal layers <t21_drive_buffers.rst>`_
+   * - T22
+     - ldm_top
+     - commit e143797 in T20's clone from the closure pass on: release 1.0's closure pass, then the margin pass
+     - sign-off: SIGNOFF FAIL only on the stale electrical row (no capacitance or slew pin over), open on clock slew (315 ps at 11 pins) and the die goal; flat insertion 5.111 ns, skew 0.805 ns
+     - +0.012 (sign-off)
+     - 0
+     - +0.017 (sign-off, fast; +0.053 slow)
+     - 0 after iterations
+     - 0 router violations, DRC and LVS clean
+     - 916,642
+     - `margin pass and slow clock edges <t22_margin_pass.rst>`_
+   * - T23
+     - ldm_top
+     - commit 4d066f4 in the same clone from the margin pass on: a buffer at the registers of each leaf net over 0.2 ns at slow
+     - sign-off: SIGNOFF OPEN on one ``hclk`` port register (0.702 ns from the mean, at most 0.6) and the die goal; clock pin slew met (144 ps); flat insertion 5.146 ns, skew 0.842 ns
+     - +0.012 (sign-off)
+     - 0
+     - +0.017 (sign-off, fast; +0.053 slow)
+     - 0 after iterations
+     - 0 router violations, DRC and LVS clean
+     - 916,931
+     - `margin pass and slow clock edges <t22_margin_pass.rst>`_
