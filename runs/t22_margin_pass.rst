@@ -108,9 +108,9 @@ Clock pin slew is met at typical (144.41 ps at ``u_ahb_regs.hrdata[6]``, 0 of 7,
 
 Setup and hold were met flat in both modes (``func`` +0.012 ns setup, +0.053 and +0.017 ns hold; ``shift`` +1.770 ns setup) and the latency model stayed within 54 ps of flat insertion. The scan shift simulation passed on T23's final netlist, and the hold cells are 2.98% of the cell area. The partition's sign-off was not run again; its figures are those of run P17.
 
-A second try took the closure pass's halfway buffer out wherever the new buffer took over its whole net, to keep one buffer on the path. ``remove_buffers`` inside the incremental route stopped with ``GRT-0703`` (no segment at the pin position), and it was not pursued in this run.
+A second try took the closure pass's halfway buffer out wherever the new buffer took over its whole net, to keep one buffer on the path. ``remove_buffers`` inside the incremental route stopped with ``GRT-0703`` (no segment at the pin position), also with the wires and guides of both nets of the removed buffer destroyed first, and it was not pursued in this run.
 
 Decision
 --------
 
-The margin pass with the buffers at the registers stays, because it closes the clock edges at sign-off. The port register and the later merge sinks follow from the extra buffer delay on the far-sink nets. The next step is a margin pass that keeps the path's buffer count: either the halfway buffer is removed before the incremental route begins, with the wires of both nets destroyed, or the new buffer is left out where a register of the net lies within 0.1 ns of its port window. Not checked in these runs: the partition (run P17's figures stand), ``make signoff`` in one piece, and the hand-off views.
+The margin pass with the buffers at the registers stays, because it closes the clock edges at sign-off. The port register and the later merge sinks follow from the extra buffer delay on the far-sink nets. The next step is a margin pass that keeps the path's buffer count: either the halfway buffer is removed before the incremental route begins, or the new buffer is left out where a register of the net lies within 0.1 ns of its port window. Not checked in these runs: the partition (run P17's figures stand), ``make signoff`` in one piece, and the hand-off views.

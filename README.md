@@ -48,7 +48,7 @@ Partition figures are from run P16, the release 1.0 build of commit 2eb1425 (`si
 ## Open
 
 - The top is not signed off. Every failing check stands in [signoff/pending](signoff/pending) with its figure.
-- Clock edges, insertion and the `hclk` port window. The margin pass of commit 4d066f4 puts a buffer at the registers of each leaf net with an edge over 0.2 ns at slow, so that the net ahead of it has no register pins and the global router gives it the clock layers (it gives them to no net with register pins). Clock pin slew is then met (run T23), but each such path carries one more buffer. One `hclk` synchroniser output register is therefore 0.702 ns after its clock's mean at slow (at most 0.6), and the far merge skid registers set the flat insertion (5.146 ns) and the skew with the derates (0.842 ns), 35 ps more than before. A margin pass that keeps the buffer count, by taking out the closure pass's halfway buffer where the new one takes over its whole net, stopped with `GRT-0703` inside the incremental route and is not yet built. Earlier attempts at the edges are on record (T16, T20, T21).
+- Clock edges, insertion and the `hclk` port window. The margin pass of commit 4d066f4 puts a buffer at the registers of each leaf net with an edge over 0.2 ns at slow, so that the net ahead of it has no register pins and the global router gives it the clock layers (it gives them to no net with register pins). Clock pin slew is then met (run T23), but each such path carries one more buffer. One `hclk` synchroniser output register is therefore 0.702 ns after its clock's mean at slow (at most 0.6), and the far merge skid registers set the flat insertion (5.146 ns) and the skew with the derates (0.842 ns), 35 ps more than before. A margin pass that keeps the buffer count, by taking out the closure pass's halfway buffer where the new one takes over its whole net, stopped with `GRT-0703` inside the incremental route, even with both nets' wires and guides destroyed first, and is not yet built. Earlier attempts at the edges are on record (T16, T20, T21).
 - The top's strip is sized for 43% against 54%. Four attempts at 54% are on record (T4, T8, T12), and the die-area goal is missed with it. After the timing ECO and the margin pass the placement is 43.53% full, just over the half point above its sizing that the floorplan check allows (run T23).
 - The closure pass and the timing ECO each route about 1,000 to 3,400 nets again. A first version of the timing ECO padded the `hclk` branches with 329 buffers among the staging registers, and its detailed routing stalled at about 120 shorts (run T18).
 - In the release build the sign-off runs found no locked limits beside the clone, so their lock check was not applicable. The same configurations pass the lock check in this repository and in CI (`signoff run --only lock`).
