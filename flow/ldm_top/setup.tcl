@@ -169,13 +169,13 @@ proc port_windows {x direction count width blocked} {
 }
 
 # the global router's view of the clock nets
-# Only the port, root, h-tree and the closure pass's feed nets keep the clock type while the router
-# runs, so that only they take the -clock layer range. The non-default rule is off too, because under
+# Only the port, root and h-tree nets keep the clock type while the router runs, so that only they
+# take the -clock layer range. The non-default rule is off too, because under
 # congestion the router dropped it one net at a time and restarted its overflow iterations after each.
 # The caller sets ::rule_nets and ::clock_nets.
 proc routing_view {} {
   foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^(core_clk|clock_root_.*|htree_.*|clock_feed_net.*)$} [$net getName]]} {
+    if {[regexp {^(core_clk|clock_root_.*|htree_.*)$} [$net getName]]} {
       $net setSigType CLOCK
     } elseif {[$net getSigType] eq "CLOCK"} {
       $net setSigType SIGNAL

@@ -56,7 +56,6 @@ Partition figures are from run P16, the release 1.0 build of commit 2eb1425 (`si
 - The scan shift simulation runs without delays. Since commit 0306da5 it also checks every flop's place in its chain against the listing, and the bad input `tests/cases/scan_shift/swapped_flops.case` fails it. That version has passed on the final netlists of runs P17 and T23.
 - Sign-off compares the synthesized netlists with the RTL only with `scan_en` at 0, and in the partition 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P16), 64 in run P17 from the same RTL and scripts on a slower machine. The final netlists are proved equal to the synthesized ones.
 - The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
-- The router's clock view in `flow/ldm_top/setup.tcl` still names `clock_feed_net`, which matches no net since the closure pass of release 1.0 came back. It stays until the next full top build, because any change to that file rebuilds every top stage.
 - Runs T22 and T23 were built stage by stage in one clone, and the partition's sign-off was not run again beside them. `make signoff` in one piece from a clean checkout last ran at commit 2eb1425 (release 1.0).
 - The two demappers have about 20 lines of the same shape, and the partition's ECO still routes globally in full.
 
