@@ -24,8 +24,11 @@ puts "margin: [llength $near] slew and capacitance pins over or within 3% of the
 # slow clock edges
 # A leaf net is routed as a signal net, because the global router keeps its clock layers for clock
 # nets without register pins, and in the strip such a net ran up to 2.5 times its span (run T22).
-# Each leaf net with an edge over 0.2 ns at slow, as in the closure pass, gets a buffer at the
-# centre of its registers, so that the net ahead of it has no register pins and takes the clock layers.
+# The buffer that drives a leaf net with an edge over 0.2 ns at slow moves to the centre of its
+# registers, so that the net ahead of it takes the clock layers. Where the net ahead has registers
+# too, the buffer is fed from the net ahead of that net's buffer instead, which keeps the number of
+# buffers on the path. A new buffer at the registers added a stage and made an hclk port register
+# 0.107 ns later (run T23), so it goes in only where no buffer can move.
 set slow_nets {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] > 0.2} {
@@ -33,6 +36,24 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts "margin: [dict size $slow_nets] leaf nets with clock edges over 0.2 ns at slow"
+
+proc buffer_loads_only {net} {
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm getIoType] eq "INPUT" && ![string match sg13g2_buf_* $master] && $master ne "sg13g2_antennanp"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc driving_buffer {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
 
 if {[llength $near] || [dict size $slow_nets]} {
   routed_repair_setup $block
@@ -51,10 +72,32 @@ if {[llength $near] || [dict size $slow_nets]} {
     set net [get_nets $name]
     set loads [get_pins -of_objects $net -filter "direction == input"]
     lassign [centre_of $loads] x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name clock_leaf -net_name clock_leaf_net \
-      -location [list $x $y]
-    lappend feed_nets [sta::sta_to_db_net $net]
-    puts [format "margin: %s, %d registers, buffer at %.0f %.0f um" $name [llength $loads] $x $y]
+    set buffer [driving_buffer [sta::sta_to_db_net $net]]
+    set feed NULL
+    if {$buffer ne "NULL"} {
+      set ahead [[$buffer findITerm A] getNet]
+      set upper [driving_buffer $ahead]
+      if {[buffer_loads_only $ahead]} {
+        set feed $ahead
+      } elseif {$upper ne "NULL" && [buffer_loads_only [[$upper findITerm A] getNet]]} {
+        set feed [[$upper findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $feed
+      }
+    }
+    if {$feed ne "NULL"} {
+      set master [$buffer getMaster]
+      $buffer setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+        [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+      puts [format "margin: %s, %d registers, %s moved to %.0f %.0f um, fed from %s" $name [llength $loads] \
+        [$buffer getName] $x $y [$feed getName]]
+    } else {
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name clock_leaf -net_name clock_leaf_net \
+        -location [list $x $y]
+      set feed [sta::sta_to_db_net $net]
+      puts [format "margin: %s, %d registers, buffer at %.0f %.0f um" $name [llength $loads] $x $y]
+    }
+    lappend feed_nets $feed
   }
   detailed_placement
   check_placement
