@@ -446,3 +446,36 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - 0 router violations, DRC and LVS clean
      - 916,931
      - `margin pass and slow clock edges <t22_margin_pass.rst>`_
+   * - P18
+     - ldm_channel
+     - ``make signoff NUM_CORES=6 ROUTE_THREADS=14`` in a clean clone of commit d8a3f3c, on a new machine
+     - sign-off: SIGNOFF PASS (29 passed, the lock check among them); every figure that of run P16
+     - +0.292
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 678,568
+     - `clean build and driver moves in the margin pass <t24_clean_build.rst>`_
+   * - T24
+     - ldm_top
+     - the same ``make signoff``, top stages at commit cfde109 (router clock view without the stale name pattern)
+     - sign-off: SIGNOFF OPEN on one ``hclk`` port register (0.702 ns) and the die goal; every stage and figure that of runs T19 and T23; ``make signoff`` failed on flat timing and the floorplan check
+     - +0.012 (sign-off)
+     - 0
+     - +0.017 (sign-off, fast; +0.053 slow)
+     - 0 after iterations
+     - 0 router violations, DRC and LVS clean
+     - 916,931
+     - `clean build and driver moves in the margin pass <t24_clean_build.rst>`_
+   * - T25
+     - ldm_top
+     - commit 71c8865 from T24's timing ECO database: the margin pass moves the driver of each slow clock leaf net to its registers instead of adding a buffer
+     - sign-off: clocks met (its check failed only on the stale pending row), open on the die goal; flat insertion 5.091 ns (5.346 ns late), skew 0.785 ns
+     - +0.013 (flow)
+     - 0
+     - +0.003 (flow, fast; +0.053 slow)
+     - 0 after iterations
+     - 0 router violations
+     - 916,642
+     - `clean build and driver moves in the margin pass <t24_clean_build.rst>`_
