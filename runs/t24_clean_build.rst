@@ -79,7 +79,13 @@ Run T25
     FAIL  clocks       16 of 17 items passed, 305 s
             fail pending/*: nothing fails under the pending row ldm_top:clocks: remove the row
 
-Every clock item passed, the ``hclk`` port registers and clock pin slew at typical among them, so the row goes (commit f8029ac). The build folder of that clone had been copied without the partition's sign-off folder, and the top's DRC then read the partitions' full layout (206,588,982 polygons against 5,572,868 in run T24) and had not finished after 82 minutes. That sign-off run was stopped there, the partition's sign-off folder of run P18 was copied in, and ``make top-signoff`` ran again at commit f8029ac. ``make flat-timing`` on T25's sign-off netlist and parasitics:
+Every clock item passed, the ``hclk`` port registers and clock pin slew at typical among them, so the row goes (commit f8029ac). The build folder of that clone had been copied without the partition's sign-off folder, and the top's DRC then read the partitions' full layout (206,588,982 polygons against 5,572,868 in run T24) and had not finished after 82 minutes. That sign-off run was stopped there, the partition's sign-off folder of run P18 was copied in, and ``make top-signoff`` ran again at commit f8029ac (30 minutes)::
+
+    PASS  clocks       16 of 16 items passed
+    SIGNOFF OPEN ldm_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+    figures: ... cell_area_um2=9.1664e+05 ... setup_slack_ns=0.012511 hold_slack_ns=0.003453 ...
+
+Among the clock items, the worst ``hclk`` port register is 0.532 ns from the mean at slow (``u_ahb_regs.hrdata[6]``, at most 0.6), the worst ``core_clk`` port register 0.262 ns (at most 0.5), and clock pin slew at typical 147.27 ps at ``u_ahb_regs.hrdata[6]`` (at most 150). ``make flat-timing`` on T25's sign-off netlist and parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -111,4 +117,4 @@ The insertion check compares the late figure with the 5.1 ns limit, and every pa
 Decision
 --------
 
-The driver moves stay: they close the clock check at sign-off with no added cell and bring the latest top sink 55 ps earlier. Left open: the die goal, flat insertion with the late derate, skew with the derates (0.785 ns), the top's utilization against its own sizing, and hold at fast now at +0.003 ns. Not run on T25: the hand-off views, which are still those of release 1.0.
+The driver moves stay: they close the clock check at sign-off with no added cell and bring the latest top sink 55 ps earlier. Left open: the die goal, the only open item of the top's sign-off, flat insertion with the late derate, skew with the derates (0.785 ns), the top's utilization against its own sizing, and hold at fast now at +0.003 ns. Not run on T25: the hand-off views, which are still those of release 1.0.
