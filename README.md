@@ -56,7 +56,7 @@ Partition figures are from run P16, the release 1.0 build of commit 2eb1425 (`si
 - The scan shift simulation runs without delays. Since commit 0306da5 it also checks every flop's place in its chain against the listing, and the bad input `tests/cases/scan_shift/swapped_flops.case` fails it. That version has passed on the final netlists of runs P17 and T23.
 - Sign-off compares the synthesized netlists with the RTL only with `scan_en` at 0, and in the partition 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P16), 64 in run P17 from the same RTL and scripts on a slower machine. The final netlists are proved equal to the synthesized ones.
 - The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
-- Run T25 was built from run T24's timing ECO database in a second clone, and its sign-off ran there at commit f8029ac. `make signoff` in one piece last ran at commits d8a3f3c and cfde109 (runs P18 and T24), before the margin pass of commit 71c8865. The hand-off views are still those of release 1.0. Hold at fast is +0.003 ns at sign-off on a staging scan hop in run T25, and clock pin slew 147 ps against 150.
+- Run T25 was built from run T24's timing ECO database in a second clone, and its sign-off ran there at commit f8029ac. `make signoff` in one piece last ran at commits d8a3f3c and cfde109 (runs P18 and T24), before the margin pass of commit 71c8865. `make handoff` built every hand-off view from the databases of runs P18 and T25 in that clone, but the views handed over are still those of release 1.0. Hold at fast is +0.003 ns at sign-off on a staging scan hop in run T25, and clock pin slew 147 ps against 150.
 - The two demappers have about 20 lines of the same shape, and the partition's ECO still routes globally in full.
 
 ## Layout of the repository
