@@ -14,7 +14,7 @@ top_settings := $(shell sed -n 's/^export \([A-Z_]*\) = \([^$$]*\)$$/\1="\2"/p' 
 top_openroad = env $(top_settings) $(if $(ROUTE_THREADS),DETAILED_ROUTE_THREADS=$(ROUTE_THREADS)) \
   TOP_BUILD=$(top_build) CHANNEL_VIEWS=$(TOP_VIEWS) openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: top-synth top-floorplan top-scan top-grid top-place top-cts top-route top-eco top-closure top-timing-eco top-margin top-final top-gds top-check top-clean
+.PHONY: top-synth top-floorplan top-scan top-grid top-place top-cts top-route top-eco top-closure top-timing-eco top-margin top-insertion top-final top-gds top-check top-clean
 
 top-synth: $(top_synth)
 top-floorplan: $(top_build)/floorplan.odb
@@ -27,6 +27,7 @@ top-eco: $(top_build)/eco.odb
 top-closure: $(top_build)/closure.odb
 top-timing-eco: $(top_build)/timing_eco.odb
 top-margin: $(top_build)/margin.odb
+top-insertion: $(top_build)/insertion.odb
 top-final: $(top_build)/final/6_final.odb
 top-gds: $(top_build)/final/6_final.gds
 
@@ -114,7 +115,17 @@ $(top_build)/margin.hash: flow/ldm_top/margin.tcl flow/ldm_top/open_nets.tcl flo
     constraints/ldm_top.shift.sdc $(top_common) $(top_build)/timing_eco.odb $(top_timing_eco_parasitics) FORCE
 	$(top_hash)
 
-$(top_build)/final.hash: flow/ldm_top/final.tcl flow/layout_procs.tcl $(top_common) $(top_build)/margin.odb FORCE
+# An insertion pass takes padding and root buffers out of the late side of the tree, on the margin
+# pass's own extraction.
+top_margin_parasitics := $(addprefix $(top_build)/margin_,slow.spef fast.spef)
+$(top_margin_parasitics): $(top_build)/margin.odb ;
+
+$(top_build)/insertion.hash: flow/ldm_top/insertion.tcl flow/ldm_top/open_nets.tcl flow/clock_procs.tcl flow/layout_procs.tcl \
+    flow/ldm_top/route_procs.tcl constraints/ldm_top.shift.sdc $(top_common) $(top_latency) $(top_build)/margin.odb \
+    $(top_margin_parasitics) FORCE
+	$(top_hash)
+
+$(top_build)/final.hash: flow/ldm_top/final.tcl flow/layout_procs.tcl $(top_common) $(top_build)/insertion.odb FORCE
 	$(top_hash)
 
 $(top_build)/final/6_final.odb: $(top_build)/final.hash

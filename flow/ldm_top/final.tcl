@@ -1,6 +1,6 @@
 source flow/ldm_top/setup.tcl
 read_corners
-read_db $build/margin.odb
+read_db $build/insertion.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
