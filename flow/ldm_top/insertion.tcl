@@ -35,7 +35,6 @@ dict for {name path} $top_paths {
   }
 }
 set top_times [dict values $times]
-set floor [expr {min($partition_earliest, [tcl::mathfunc::min {*}$top_times])}]
 puts [format "insertion: partition sinks %.3f %.3f %.3f ns, top sinks %.3f %.3f ns at slow" \
   $partition_earliest $partition_mean $partition_latest [tcl::mathfunc::min {*}$top_times] [tcl::mathfunc::max {*}$top_times]]
 
@@ -58,11 +57,31 @@ proc bypass_buffer {buffer} {
   odb::dbNet_destroy $output
 }
 
+# padding added above the top's early sinks
+# A top sink earlier than the partitions' earliest sink gets one padding buffer ahead of the highest
+# node whose sinks are all that early, so that the spread closes from the early side too. In run T26
+# the earliest top registers, 0.07 ns ahead of the partitions, left the skew with the derates at
+# 0.702 ns.
+set pads {}
+set padded {}
+dict for {name path} $top_paths {
+  if {[dict get $times $name] >= $partition_earliest} continue
+  foreach node [lrange $path 1 end] {
+    set sinks [dict get $below [$node getName]]
+    if {[tcl::mathfunc::max {*}[lmap sink $sinks { dict get $times $sink }]] >= $partition_earliest} continue
+    if {![dict exists $padded [$node getName]]} {
+      dict set padded [$node getName] [llength $sinks]
+    }
+    break
+  }
+}
+set early_nodes [dict keys $padded]
+
 # padding taken out above the top's late sinks
 # A top sink more than 0.05 ns after the partitions' latest sink loses the padding buffer nearest to it
-# whose removal leaves every sink below that buffer no earlier than the earliest sink of the design,
-# so that the spread closes from the late side only. The 0.05 ns is what the flat partition's sinks
-# ran behind the latency model at the far instances (run T25). A buffer above more than 64 sinks
+# whose removal leaves every sink below that buffer no earlier than the partitions' earliest sink. The
+# 0.05 ns is what the flat partition's sinks ran behind the latency model at the far instances (run
+# T25). A buffer above more than 64 sinks
 # stays, because it is shared by a whole bin of the spine or a large gate, and hold between bins was
 # the tightest at the fast corner. Each removal is judged by the buffer's delay on the extraction.
 set late_limit [expr {$partition_latest + 0.05}]
@@ -78,7 +97,7 @@ foreach {name time} $late {
     set delay [buffer_delay $node]
     set sinks [dict get $below $pad]
     if {[llength $sinks] > 64} continue
-    if {[tcl::mathfunc::min {*}[lmap sink $sinks { dict get $times $sink }]] - $delay < $floor} continue
+    if {[tcl::mathfunc::min {*}[lmap sink $sinks { dict get $times $sink }]] - $delay < $partition_earliest} continue
     foreach sink $sinks {
       dict set times $sink [expr {[dict get $times $sink] - $delay}]
     }
@@ -113,7 +132,7 @@ for {set index 0} {$latest * 1.05 > 5.1 - 0.1} {incr index} {
 puts [format "insertion: %d root buffers out, latest sink %.3f ns (%.3f ns late), partitions' mean %.3f ns at slow" \
   [llength $root_out] $latest [expr {$latest * 1.05}] $mean]
 
-if {[dict size $bypassed] || [llength $root_out]} {
+if {[llength $early_nodes] || [dict size $bypassed] || [llength $root_out]} {
   routed_repair_setup $block
   set before [snapshot_nets $block]
   set guides [save_guides $block]
@@ -122,6 +141,14 @@ if {[dict size $bypassed] || [llength $root_out]} {
   timing_view
 
   remove_fillers
+  foreach name $early_nodes {
+    set node [$block findInst $name]
+    set input [expr {[string match *lgcp* [[$node getMaster] getName]] ? "CLK" : "A"}]
+    chain_ahead [list [get_pins $name/$input]] 1 sg13g2_buf_2 [lmap c [$node getLocation] { expr {$c / double($dbu)} }]
+  }
+  puts "insertion: [llength $pads] padding buffers added ahead of [tcl::mathop::+ 0 {*}[dict values $padded]] early sinks"
+  detailed_placement
+  check_placement
   set removed_nets {}
   foreach buffer [concat [dict values $bypassed] $root_out] {
     bypass_buffer $buffer
