@@ -145,5 +145,10 @@ $(channel_build)/final/6_final.odb: $(channel_build)/final.hash
 	@echo openroad flow/ldm_channel/final.tcl
 	@$(channel_openroad) flow/ldm_channel/final.tcl > $(channel_build)/final.log 2>&1 || { tail -20 $(channel_build)/final.log; exit 1; }
 
-$(channel_build)/final/6_final.gds: $(channel_build)/final/6_final.odb flow/stream.mk
+# The GDS carries its write time, so a stream from the same database is a new file to the sign-off
+# that the top's LVS relies on. It is streamed only when its inputs' content changes.
+$(channel_build)/gds.hash: $(channel_build)/final/6_final.odb flow/stream.mk FORCE
+	$(channel_hash)
+
+$(channel_build)/final/6_final.gds: $(channel_build)/gds.hash
 	$(call stream_gds,ldm_channel,$(channel_build)/final,$(kit_srams)/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef,$(kit_srams)/gds/RM_IHPSG13_1P_2048x64_c2_bm_bist.gds)
