@@ -479,3 +479,25 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - 0 router violations
      - 916,642
      - `clean build and driver moves in the margin pass <t24_clean_build.rst>`_
+   * - T26
+     - ldm_top
+     - commit 6cc3daf from T25's margin database: an insertion pass takes padding out above late top sinks and two buffers out of the shared root segment
+     - flat insertion 4.747 ns (4.985 ns late), skew with the derates 0.702 ns; sign-off stopped at LVS, which no longer found the partition signed off after its GDS was streamed again in that clone
+     - +0.012 (flow)
+     - 0
+     - +0.003 (flow, fast; +0.053 slow)
+     - 0 after iterations
+     - 0 router violations
+     -
+     - `insertion pass <t26_insertion_pass.rst>`_
+   * - T27
+     - ldm_top
+     - commit 484a01f from T25's margin database: the insertion pass also pads the top's branches that are earlier than the partitions' earliest sink
+     - flat timing met: insertion 4.748 ns (4.986 ns late), skew with the derates 0.663 ns; sign-off's parasitics, slack and clocks checks passed (the rest not run); floorplan check 43.519%
+     - +0.019 (sign-off)
+     - 0
+     - +0.003 (sign-off, fast; +0.050 slow)
+     - 0 after iterations
+     - 0 router violations
+     - 916,740
+     - `insertion pass <t26_insertion_pass.rst>`_
