@@ -504,7 +504,7 @@ Partition port budgets are 60% of the period (6.94 ns) for inputs and outputs at
 
 The ``hclk`` tree of the top is built by clock tree synthesis from the port. Sign-off holds every register on an AHB port path within 0.6 ns of their mean arrival. Each staging word has one clock gate in the RTL, and the 24 registers of a word are placed over up to a millimetre of the strip, so some gates get a tree of their own one level deeper than the rest. The tree stage therefore pads the earlier fabric branches to within 0.45 ns of the latest sink, mostly ahead of the clock gates, so that a whole word shares each padding buffer.
 
-As built, flat at slow on run T27 with partition P18, the segments measure as follows. The top's register trees come out later after routing than the tree stage allows for, so the ECO, the closure pass and the timing ECO pad and upsize its branches on extracted parasitics until its own sinks sit at the partitions' mean. Once routed, the western half of the H-tree is 0.18 ns slower than the eastern half, and the closure pass pads the eastern partition pins up to the western pair. The insertion pass, the last stage before the final database, then takes two buffers out of the shared root segment, which moves every sink 0.25 ns earlier, pads the top's branches that are earlier than the partitions' earliest sink and takes padding out above the top's latest sinks.
+As built, flat at slow on run T28 with partition P19, the segments measure as follows. The top's register trees come out later after routing than the tree stage allows for, so the ECO, the closure pass and the timing ECO pad and upsize its branches on extracted parasitics until its own sinks sit at the partitions' mean. Once routed, the western half of the H-tree is 0.18 ns slower than the eastern half, and the closure pass pads the eastern partition pins up to the western pair. The insertion pass, the last stage before the final database, then takes two buffers out of the shared root segment, which moves every sink 0.25 ns earlier, pads the top's branches that are earlier than the partitions' earliest sink and takes padding out above the top's latest sinks.
 
 .. list-table::
    :header-rows: 1

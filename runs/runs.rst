@@ -501,3 +501,25 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - 0 router violations
      - 916,740
      - `insertion pass <t26_insertion_pass.rst>`_
+   * - P19
+     - ldm_channel
+     - ``make signoff`` from a clean clone at commit 6cc3daf
+     - sign-off: SIGNOFF PASS (29 passed, the lock check among them); every figure that of run P16
+     - +0.292
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 678,568
+     - `insertion pass <t26_insertion_pass.rst>`_
+   * - T28
+     - ldm_top
+     - the same ``make signoff``, with the insertion pass of commit 484a01f pulled in before that stage
+     - sign-off: SIGNOFF OPEN on the die goal alone (29 passed); flat timing, insertion (4.986 ns late) and skew (0.663 ns) met; ``make signoff`` failed on the floorplan check alone (43.52%)
+     - +0.019 (sign-off)
+     - 0
+     - +0.003 (sign-off, fast; +0.050 slow)
+     - 0 after iterations
+     - 0 router violations, DRC and LVS clean
+     - 916,740
+     - `insertion pass <t26_insertion_pass.rst>`_

@@ -14,7 +14,7 @@ ldm_channel,synth_cells,79404
 ldm_channel,timed_endpoints,15934
 ldm_channel,wire_length_um,2.4162e+06
 ldm_top,bench_cell_cycles,12.83
-ldm_top,cell_area_um2,916642
+ldm_top,cell_area_um2,916740
 ldm_top,core_area_um2,1.59516e+07
 ldm_top,die_area_um2,1.60598e+07
 ldm_top,excepted_endpoints,1486
@@ -22,8 +22,8 @@ ldm_top,exceptions,22
 ldm_top,hold_slack_ns,0.003453
 ldm_top,max_delays_ns,31.574
 ldm_top,period_ns,11.574
-ldm_top,power_mw,134.069
-ldm_top,setup_slack_ns,0.012511
+ldm_top,power_mw,134.059
+ldm_top,setup_slack_ns,0.019423
 ldm_top,synth_cells,23478
 ldm_top,timed_endpoints,41406
-ldm_top,wire_length_um,5.26104e+06
+ldm_top,wire_length_um,5.26124e+06

@@ -114,3 +114,17 @@ Commit 484a01f::
      - 17 added, 5 removed
 
 The floorplan check still fails on the top's utilization, 43.519% (913,690 um2 of cells) against its ceiling of 43.5%.
+
+Runs P19 and T28
+----------------
+
+``make signoff NUM_CORES=6 ROUTE_THREADS=14`` in a fresh clone with an empty build folder and the locked limits beside it, from 02:30 to 07:22 by the machine's clock (4 h 52 min, beside runs T26 and T27). The clone began at commit 6cc3daf, and commit 484a01f, whose only change is the padding of early branches in ``flow/ldm_top/insertion.tcl``, was pulled into it during the top's routing, before the insertion pass began. Every stage up to the margin pass gave the figures of runs P18, T24 and T25, and the insertion pass those of run T27::
+
+    SIGNOFF PASS ldm_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    OPEN  goals        1 of 2 items passed, 0 s
+    SIGNOFF OPEN ldm_top (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, faults, record
+    flat timing: every check met
+    signoff step final-checks         FAIL
+    make signoff failed: final-checks
+
+Every other step passed: the partition's and the top's sign-off runs, the feed points, the four-state reset, both scan shifts, flat timing, hold area and every bad input. The top's sign-off read setup +0.019 ns, hold +0.003 ns at fast, clock pin slew 147.27 ps at typical, ``hclk`` port registers 0.532 ns and ``core_clk`` port registers 0.167 ns from their means. The floorplan check failed on the top's utilization alone (43.52%).

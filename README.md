@@ -4,41 +4,43 @@ Mouflon-SIC is the layered-division-multiplexing successive-cancellation demappe
 
 ![routed block](runs/ldm_top_final.png)
 
-The routed block `ldm_top` of run T25 (commit 71c8865), Metal1 to Metal4 and the cell outlines: the four partitions along the north edge, each with its 2048x64 macros at its corners, and the south strip with the four 256x32 macros in two pairs 900 um apart about the clock entry.
+The routed block `ldm_top` of run T28 (commit 484a01f), Metal1 to Metal4 and the cell outlines: the four partitions along the north edge, each with its 2048x64 macros at its corners, and the south strip with the four 256x32 macros in two pairs 900 um apart about the clock entry.
 
 Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and scripts are those of commit 2eb1425, and after it only documents, run records and the wording of the pending list changed. One `make signoff NUM_CORES=6 ROUTE_THREADS=14` built commit 2eb1425 from a clean checkout on an empty build folder in 4 h 13 min (runs P16 and T19), and `make handoff` then built every hand-off view from that build. The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOFF PASS (28 passed). **The top is not signed off**: `signoff run signoff/ldm_top.toml` gives SIGNOFF OPEN (26 passed, open on clocks, electrical and goals), and `make signoff` fails on two of the project's own checks, flat timing (insertion and skew) and the floorplan check (the top's utilization). The top meets setup and hold at sign-off and flat in both modes and passes routing, DRC, LVS, IR drop and equivalence. The release goes out from this routed database, the best so far, with every open item listed below and in [signoff/pending](signoff/pending) with its figure and cause. The die goal cannot be met with the strip sized as it is (four attempts at 54% are on record), so the top will stay unsigned until the strip is rearranged.
 
-Since release 1.0, two changes to the top's closure pass were built from the same ECO database and both failed: a feed net on the clock layers ahead of each far clock sink group (run T20, [runs/t20_clock_feed.rst](runs/t20_clock_feed.rst)) and a drive buffer beside the driver on the signal layers (run T21, [runs/t21_drive_buffers.rst](runs/t21_drive_buffers.rst)). Commit 2e01652 restored the closure pass of release 1.0. A margin pass after the timing ECO then closed the capacitance pin (run T22), and a buffer at the registers of each slow clock leaf net closed clock pin slew but pushed one `hclk` port register out of its window (run T23, [runs/t22_margin_pass.rst](runs/t22_margin_pass.rst)). `make signoff` in one piece on a new machine rebuilt both levels from a clean checkout in 4 h 14 min and gave every figure of runs P16 and T23 again (runs P18 and T24). Since commit 71c8865 the margin pass moves the existing driver of each slow leaf net to its registers instead, fed from a net with buffer loads only, and adds no cell. Built from run T24's timing ECO database (run T25), the top's sign-off then meets every clock item and is open only on the die goal, and the latest top sink comes 55 ps earlier ([runs/t24_clean_build.rst](runs/t24_clean_build.rst)).
+Since release 1.0, two changes to the top's closure pass were built from the same ECO database and both failed: a feed net on the clock layers ahead of each far clock sink group (run T20, [runs/t20_clock_feed.rst](runs/t20_clock_feed.rst)) and a drive buffer beside the driver on the signal layers (run T21, [runs/t21_drive_buffers.rst](runs/t21_drive_buffers.rst)). Commit 2e01652 restored the closure pass of release 1.0. A margin pass after the timing ECO then closed the capacitance pin (run T22), and a buffer at the registers of each slow clock leaf net closed clock pin slew but pushed one `hclk` port register out of its window (run T23, [runs/t22_margin_pass.rst](runs/t22_margin_pass.rst)). `make signoff` in one piece on a new machine rebuilt both levels from a clean checkout in 4 h 14 min and gave every figure of runs P16 and T23 again (runs P18 and T24). Since commit 71c8865 the margin pass moves the existing driver of each slow leaf net to its registers instead, fed from a net with buffer loads only, and adds no cell. Built from run T24's timing ECO database (run T25), the top's sign-off then meets every clock item and is open only on the die goal, and the latest top sink comes 55 ps earlier ([runs/t24_clean_build.rst](runs/t24_clean_build.rst)). The routed tree was still about 0.25 ns late as a whole, and an insertion pass after the margin pass now takes two buffers out of the shared root segment, pads the top's branches that are earlier than the partitions' earliest sink and takes padding out above the top's latest sinks (runs T26 and T27, [runs/t26_insertion_pass.rst](runs/t26_insertion_pass.rst)).
+
+`make signoff NUM_CORES=6 ROUTE_THREADS=14` in one piece from a clean checkout on an empty build folder then built both levels in 4 h 52 min (runs P19 and T28), beside the experiments of runs T26 and T27. It began at commit 6cc3daf, and the insertion pass of commit 484a01f, the only file that differs, was pulled into the clone before that stage began. The partition gives SIGNOFF PASS (29 passed). **The top is not signed off**: it gives SIGNOFF OPEN on the die goal alone, with the other 29 checks passed, and of the project's own checks only the floorplan check fails, on the top's utilization (43.52% against its 43.5% ceiling). Flat timing, insertion and skew across both levels are met ([runs/t26_insertion_pass.rst](runs/t26_insertion_pass.rst)). Commit 8737a2f, after it, changes only the rule by which the partition's GDS is streamed, to a content hash.
 
 ## Targets and results
 
-Partition figures are from run P16, the release 1.0 build of commit 2eb1425 (`signoff` 1.6d), which run P17 repeated at commit 68e766c. Top figures are from run T25 (scripts of commit 71c8865 on the stages of run T24 up to the timing ECO, sign-off at commit f8029ac) where the row names it, and otherwise from run T19, the release 1.0 build, whose stages up to the timing ECO runs T23 and T24 repeated to the picosecond. A row may name an earlier run that neither build measured again. Bench figures are from the RTL of commit 5e4903b, which is the RTL of every run named here. Runs are recorded in [runs/runs.rst](runs/runs.rst), the release build in [runs/t19_release_build.rst](runs/t19_release_build.rst). Timing is with extracted parasitics, 5% OCV and the uncertainty, slow corner 1.08 V and 125 C for setup, every corner for hold.
+Partition figures are from run P16, the release 1.0 build of commit 2eb1425 (`signoff` 1.6d), which runs P17, P18 and P19 repeated. Top figures are from run T28 (commit 484a01f, `make signoff` from a clean checkout) where the row names it, and otherwise from run T19, the release 1.0 build, whose stages up to the timing ECO run T28 repeated to the picosecond. A row may name an earlier run that neither build measured again. Bench figures are from the RTL of commit 5e4903b, which is the RTL of every run named here. Runs are recorded in [runs/runs.rst](runs/runs.rst), the release build in [runs/t19_release_build.rst](runs/t19_release_build.rst). Timing is with extracted parasitics, 5% OCV and the uncertainty, slow corner 1.08 V and 125 C for setup, every corner for hold.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | partition setup and hold, `func` and `shift` | met at slow, typical and fast | setup +0.292 ns, hold +0.032 ns (fast) | P16 | met |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, DRC 0 markers, LVS clean, router 0 violations | P16 | met |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (the lock check among them), DRC 0 markers, LVS clean, router 0 violations | P19 | met |
 | partition outline | die at most 3,325,000 um2 | 1,689.12 x 1,961.82 um, 3,313,749 um2 | P16 | met |
-| top setup and hold (sign-off, Liberty views of the partition) | met | setup +0.013 ns (slow); hold +0.003 ns (fast), both modes | T25 | met |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (routing, DRC, LVS, antennas, parasitics, clocks, electrical, equivalence, IR drop, power, slack and the benches); open only on the die goal | T25 | open |
+| top setup and hold (sign-off, Liberty views of the partition) | met | setup +0.019 ns (slow); hold +0.003 ns (fast), both modes | T28 | met |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (routing, DRC, LVS, antennas, parasitics, clocks, electrical, equivalence, IR drop, power, slack and the benches); open only on the die goal | T28 | open |
 | flow against sign-off | within 50 ps | the timing ECO's own extraction and sign-off agree on setup (+0.011 ns) and hold (+0.053 ns at slow, +0.017 ns at fast) to the picosecond; every mode and corner within 48 ps on run T11 | T19, T11 | met |
 | top outline | die at most 15,610,000 um2 | 6,916.32 x 2,322.02 um, 16,059,835 um2 | T19 | open |
-| flat timing across both levels | met | `func` setup +0.013 ns, hold +0.053 ns (slow) and +0.003 ns (fast); `shift` setup +1.769 ns, hold +0.053 ns and +0.003 ns | T25, `make flat-timing` | met |
+| flat timing across both levels | met | `func` setup +0.019 ns, hold +0.050 ns (slow) and +0.003 ns (fast); `shift` setup +1.769 ns, hold +0.050 ns and +0.003 ns | T28, `make flat-timing` | met |
 | sustained cycles per cell (`cell_cycles`) | at most 15.7 | 5 (partition), 12.83 (top, worst channel) | benches | met |
 | enhanced latency (`enh_latency_cycles`) | at most 18 | 14 | partition bench | met |
-| insertion delay, port to every sink | at most 5.1 ns | 5.346 ns with the late derate (5.091 ns without) at `u_enh_merge.gen_skid[0].gen_entry[0].entry_value[22]`; every partition's sinks reach 5.163 to 5.234 ns with the derate; partitions' mean sinks 4.819 to 4.886 ns, the top's own sinks 4.653 to 5.091 ns, 256x32 clock pins 4.770 to 4.941 ns | T25, `make flat-timing` | open |
-| skew over all instances and the top | at most 0.7 ns | spread 0.438 ns, 0.785 ns with the derates (slow); 0.255 and 0.411 ns at fast | T25, `make flat-timing` | open |
-| clock pins and port registers (sign-off) | clock pin slew at most 150 ps at typical, port registers within 0.6 ns of the mean | 147 ps at `u_ahb_regs.hrdata[6]`, no pin over; `hclk` port registers at most 0.532 ns from the mean at slow, `core_clk` port registers 0.262 ns (at most 0.5) | T25 | met |
+| insertion delay, port to every sink | at most 5.1 ns | 4.986 ns with the late derate (4.748 ns without) at `u_enh_merge.gen_skid[0].gen_entry[0].entry_value[22]`; partitions' latest sinks 4.902 to 4.973 ns with the derate; partitions' mean sinks 4.570 to 4.637 ns, the top's own sinks 4.445 to 4.748 ns, 256x32 clock pins 4.522 to 4.693 ns | T28, `make flat-timing` | met |
+| skew over all instances and the top | at most 0.7 ns | spread 0.303 ns, 0.663 ns with the derates (slow); 0.210 and 0.364 ns at fast | T28, `make flat-timing` | met |
+| clock pins and port registers (sign-off) | clock pin slew at most 150 ps at typical, port registers within 0.6 ns of the mean | 147 ps at `u_ahb_regs.hrdata[6]`, no pin over; `hclk` port registers at most 0.532 ns from the mean at slow, `core_clk` port registers 0.167 ns (at most 0.5) | T28 | met |
 | partition clock spread | (part of the skew budget) | latency model 1.550 to 1.746 ns at slow (0.196 ns) | P16 | |
-| latency model against flat insertion | within 150 ps | 54 ps at most (`u_channel2` at slow), all four instances, three corners | T25, `make flat-timing` | met |
-| hold buffers | under 10% of cell area | partition 0.62% (259 cells), top 2.98% (1,672 cells, 27,303 um2) | P16, T25, `make hold-area` | met |
+| latency model against flat insertion | within 150 ps | 54 ps at most (`u_channel2` at slow), all four instances, three corners | T28, `make flat-timing` | met |
+| hold buffers | under 10% of cell area | partition 0.62% (259 cells), top 2.98% (1,672 cells, 27,303 um2) | P19, T28, `make hold-area` | met |
 | static IR drop | 1.5% per level | partition 0.07% (0.86 mV), top 0.09% (1.07 mV, 70 feed points a supply on a 500 um grid) | P16, T19 | met |
 | partition utilization | 52% | 52.4% | P16, `make final-checks` | met |
 | top utilization (south strip) | 54% | sized for 43%; at 54% the first global route overflowed by 7,572 (T4), 8,528 with the macros in pairs (T8), 612,708 with per-channel regions (T8) and 2,021 after placement and 6,107 after the tree with the pairs about the centre (T12) | T4, T8, T12 | open |
-| top placement against its own sizing (floorplan check) | at most half a point over the strip's 43% | 43.51% after the timing ECO's 97 hold buffers and the margin pass's 2 upsized registers | T25, `make final-checks` | open |
+| top placement against its own sizing (floorplan check) | at most half a point over the strip's 43% | 43.52% (913,690 um2 of cells) after the timing ECO's 97 hold buffers, the margin pass's 2 upsized registers and the insertion pass's 17 padding buffers | T28, `make final-checks` | open |
 | partition cells | estimate 17,000, ceiling 34,000 (1.5 times at synthesis) | 40,262 logic cells, 79,404 cells at synthesis | P16 | over the estimate |
 | top cells | estimate 11,000, ceiling 22,000 | 21,861 logic cells, 23,478 cells at synthesis | T19 | over the estimate |
-| scan shift through every chain | every chain intact, every flop in its listed place | both levels pass, 8 `core_clk` chains and 2 `hclk` chains at the top | P18, T25, `make channel-scan-shift top-scan-shift` | met |
+| scan shift through every chain | every chain intact, every flop in its listed place | both levels pass, 8 `core_clk` chains and 2 `hclk` chains at the top | P19, T28, `make channel-scan-shift top-scan-shift` | met |
 | four-state reset simulation | no control output unknown | both levels pass | T19, `make reset-x` | met |
 | RTL coverage | 90% of lines and branches | 99.3% and 98.8% (partition), 99.3% and 98.9% (top) | P16, T19 | met |
 | mutants | 26 of 30, 14 of 20 in control logic | partition 30 of 30 and 19 of 20; top 26 of 30 and 18 of 20 | P16, T19 | met |
@@ -48,15 +50,14 @@ Partition figures are from run P16, the release 1.0 build of commit 2eb1425 (`si
 ## Open
 
 - The top is not signed off. Every failing check stands in [signoff/pending](signoff/pending) with its figure.
-- Insertion and skew. Flat insertion is judged with the late derate, and at 5.1 ns every partition's sinks are over it as well as the top's (5.163 to 5.346 ns late, run T25), so it needs the whole tree about 0.25 ns earlier, mostly in the shared root segment and the h-tree. The skew with the derates (0.785 ns) is set by the spread of the top's own sinks, from 4.653 ns at the earliest top registers to 5.091 ns at the merge skid registers under `u_channel0`. Earlier attempts at the top's clock edges are on record (T16, T20, T21, T23); the margin pass of run T25 closed the sign-off clock items.
-- The top's strip is sized for 43% against 54%. Four attempts at 54% are on record (T4, T8, T12), and the die-area goal is missed with it. After the timing ECO and the margin pass the placement is 43.51% full, just over the half point above its sizing that the floorplan check allows (run T25).
+- The top's strip is sized for 43% against 54%. Four attempts at 54% are on record (T4, T8, T12), and the die-area goal is missed with it. After the timing ECO, the margin pass and the insertion pass the placement is 43.52% full, just over the half point above its sizing that the floorplan check allows (run T28).
 - The closure pass and the timing ECO each route about 1,000 to 3,400 nets again. A first version of the timing ECO padded the `hclk` branches with 329 buffers among the staging registers, and its detailed routing stalled at about 120 shorts (run T18).
 - In the release build the sign-off runs found no locked limits beside the clone, so their lock check was not applicable. The same configurations pass the lock check in this repository and in CI (`signoff run --only lock`).
 - The top's mutants pass at exactly the bar (26 of 30). Survivor "top 25" in a cancel unit's stall condition meets a directed stall phase of the bench and still survives, because no rule of the specification tells its later tuple entry apart ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
-- The scan shift simulation runs without delays. Since commit 0306da5 it also checks every flop's place in its chain against the listing, and the bad input `tests/cases/scan_shift/swapped_flops.case` fails it. That version has passed on the final netlists of runs P17 and T23.
+- The scan shift simulation runs without delays. Since commit 0306da5 it also checks every flop's place in its chain against the listing, and the bad input `tests/cases/scan_shift/swapped_flops.case` fails it. That version has passed on the final netlists of runs P17, T23, P19 and T28.
 - Sign-off compares the synthesized netlists with the RTL only with `scan_en` at 0, and in the partition 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P16), 64 in run P17 from the same RTL and scripts on a slower machine. The final netlists are proved equal to the synthesized ones.
 - The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
-- Run T25 was built from run T24's timing ECO database in a second clone, and its sign-off ran there at commit f8029ac. `make signoff` in one piece last ran at commits d8a3f3c and cfde109 (runs P18 and T24), before the margin pass of commit 71c8865. `make handoff` built every hand-off view from the databases of runs P18 and T25 in that clone, but the views handed over are still those of release 1.0. Hold at fast is +0.003 ns at sign-off on a staging scan hop in run T25, and clock pin slew 147 ps against 150.
+- `make handoff` has not run on the databases of runs P19 and T28, so the views handed over are still those of release 1.0. Hold at fast is +0.003 ns at sign-off on a staging scan hop, clock pin slew 147 ps against 150 and the skew with the derates 0.663 ns against 0.7 (run T28), all thin. Run T28 changed one file between its first stage and its insertion pass (see above), so the clean build has not run at one commit from start to end.
 - The two demappers have about 20 lines of the same shape, and the partition's ECO still routes globally in full.
 
 ## Layout of the repository
@@ -85,7 +86,7 @@ The project needs the machine's `signoff` command, which is its sign-off, OpenRO
 |---|---|
 | `make -j3 ci` | the test command: the model's self-test and the four-state reset simulation, both benches with coverage and mutants under `signoff`, both levels through placement with `signoff run --early` and the floorplan check |
 | `make channel-gds channel-abstract` | the partition through routing, ECO, final database, GDS and its views for the top (LEF, Liberty one corner a session, clock latency model) |
-| `make top-gds` | the top through its clock tree, routing, ECO, closure pass, timing ECO, margin pass, final database and GDS (`ROUTE_THREADS=14` gives the detailed router 14 threads, as in the release build) |
+| `make top-gds` | the top through its clock tree, routing, ECO, closure pass, timing ECO, margin pass, insertion pass, final database and GDS (`ROUTE_THREADS=14` gives the detailed router 14 threads, as in the release build) |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on the partition (beside the top's build) and on the top (fed at points taken from its final grid), a comparison of those points with `signoff/ldm_top.sources.toml`, and the project's own checks and their bad inputs. Every step runs even after one has failed, a summary line per step follows, and make fails if any step failed |
 | `make handoff` | the hand-off views of both levels in `build/handoff` from the final databases: GDS, LEF, netlist, Liberty and SPEF at slow, typical and fast, the SDC of each mode, the partition's clock latency model and port budgets, and a `README.txt` with each file's source, the commit and the date |
 | `make reset-x`, `make channel-scan-shift top-scan-shift`, `make flat-timing hold-area final-checks` | the project's own checks, each also run on a bad input by `make own-check-cases` |
