@@ -57,7 +57,7 @@ Partition figures are from run P16, the release 1.0 build of commit 2eb1425 (`si
 - The scan shift simulation runs without delays. Since commit 0306da5 it also checks every flop's place in its chain against the listing, and the bad input `tests/cases/scan_shift/swapped_flops.case` fails it. That version has passed on the final netlists of runs P17, T23, P19 and T28.
 - Sign-off compares the synthesized netlists with the RTL only with `scan_en` at 0, and in the partition 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P16), 64 in run P17 from the same RTL and scripts on a slower machine. The final netlists are proved equal to the synthesized ones.
 - The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
-- `make handoff` has not run on the databases of runs P19 and T28, so the views handed over are still those of release 1.0. Hold at fast is +0.003 ns at sign-off on a staging scan hop, clock pin slew 147 ps against 150 and the skew with the derates 0.663 ns against 0.7 (run T28), all thin. Run T28 changed one file between its first stage and its insertion pass (see above), so the clean build has not run at one commit from start to end.
+- `make handoff` built every hand-off view from the databases of runs P19 and T28 in their clone (commit 484a01f), but the views handed over are still those of release 1.0. Hold at fast is +0.003 ns at sign-off on a staging scan hop, clock pin slew 147 ps against 150 and the skew with the derates 0.663 ns against 0.7 (run T28), all thin. Run T28 changed one file between its first stage and its insertion pass (see above), so the clean build has not run at one commit from start to end.
 - The two demappers have about 20 lines of the same shape, the insertion pass's bypass of a buffer repeats eight lines of the closure pass's padding trim, and the partition's ECO still routes globally in full.
 
 ## Layout of the repository
