@@ -24,7 +24,12 @@ close $sdc
 close $view_sdc
 set ::clock_tree_built 1
 read_sdc $build/views/view_$corner.sdc
-read_spef $build/final/6_final.spef
+# extracted parasitics of the corner
+if {$corner eq "typ"} {
+  read_spef $build/final/6_final.spef
+} else {
+  read_spef $build/final/6_final_$corner.spef
+}
 set_propagated_clock [all_clocks]
 unset_timing_derate
 
