@@ -14,7 +14,7 @@ Neighbours
    * - time deinterleaver of each channel
      - sends cells on its port of ``cell0_*`` to ``cell3_*`` at most one every two cycles, with the block marks of Interface and behaviour, section Cell word, and is reset by ``core_rst_n``
    * - LDPC decoder
-     - takes core and enhanced LLR beats without waiting on ``dec_ready``, returns each channel's codewords in the order in which their LLRs left, and is reset by ``core_rst_n``
+     - takes core and enhanced LLR beats without waiting on ``dec_ready``, returns each channel's codewords in the order in which their LLRs left, within the latency given in Interface and behaviour, section Decoder interface, and is reset by ``core_rst_n``
    * - AHB-Lite fabric
      - uses the subset below and releases ``hresetn`` synchronously to ``hclk``
    * - all ``core_clk`` neighbours
@@ -69,11 +69,16 @@ The budget is the neighbour's part of the period, applied as the maximum input o
      - ``hclk``
      - 9.0 ns
      - 20 - 9.0 - 0.6 = 10.4 ns
-   * - ``core_rst_n``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` in ``func``
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]`` in ``func``
      - south
      - ``core_clk``
      - 4.6 ns
      - 6.63 ns
+   * - ``hresetn``, ``scan_in[9:8]``, ``scan_out[9:8]`` in ``func``
+     - south
+     - ``hclk``
+     - 4.6 ns
+     - 20 - 4.6 - 0.6 = 14.8 ns
    * - all ports in ``shift``
      - all
      - both, 40 ns

@@ -182,14 +182,14 @@ The partition holds two banks (0 and 1) of the following words, written by ``cfg
      - none
      - ignored
 
-After a core reset both banks are empty, the input bank is 0 and the channel is not applied. A load write marks the idle bank loaded. A loaded bank becomes the input bank at the next cell with the first mark, or at once if the input side is between blocks. Loads therefore alternate between the banks, starting with bank 1, and the top follows the same order without being told. A channel is applied from its first load until the next core reset.
+After a core reset both banks are empty, the input bank is 0 and the channel is not applied. A load write marks the idle bank loaded. A loaded bank becomes the input bank at the next cell with the first mark, or as soon as the input side is between blocks (at once, or after the ``N``-th cell of the block in progress). Loads therefore alternate between the banks, starting with bank 1, and the top follows the same order without being told. A channel is applied from its first load until the next core reset.
 
 A block uses the bank that is the input bank at its first cell, from its first cell until its last cell's enhanced LLRs have been weighted. ``cfg_ready`` is high when no loaded bank is waiting to become the input bank and no block uses the idle bank. Configuration writes while ``cfg_ready`` is low are not allowed. ``cfg_ready`` never falls during a load, because new blocks use only the input bank.
 
 Cell input
 ~~~~~~~~~~
 
-``cell_ready`` is low during reset, while the channel is not applied, and while the cell buffer or the core queue is full. Between blocks, a cell without the first mark is taken and dropped. A cell with the first mark starts a block, whose length ``N`` is 8,100 (QPSK core) or 4,050 (16-NUC) by its bank. The ``N``-th cell ends the block. ``mark_error`` pulses once for a block whose ``N``-th cell lacks the last mark, or in which an earlier cell carries either mark. The marks change nothing else.
+``cell_ready`` is low during reset, while the channel is not applied, and while the cell buffer or the core queue is full. Between blocks, a cell without the first mark is taken and dropped. A cell with the first mark starts a block, whose length ``N`` is 8,100 (QPSK core) or 4,050 (16-NUC) by its bank. The ``N``-th cell ends the block. ``mark_error`` pulses once for a block whose first cell carries the last mark, whose ``N``-th cell lacks the last mark, or in which a cell between them carries either mark, with the first such cell. A first mark on the ``N``-th cell is ignored. The marks change nothing else.
 
 Cell buffer
 ~~~~~~~~~~~
@@ -269,6 +269,8 @@ The decoder must take core and enhanced LLR beats without waiting on ``dec_ready
 
 The decoder returns the 45 groups of 360 bits of a codeword in decoder order, with the information groups in order and then the parity groups in quasi-cyclic order. The group order table of the block's bank gives, for each decoder group ``g`` (0 to 44), its place ``P(g)`` in the transmitted stream. Decoder bit ``360 g + i`` is bit ``v_n`` of the transmitted stream, with ``n = 360 P(g) + i``. The block interleaver has ``C`` columns of ``R`` rows (``C`` = 2 and ``R`` = 8,100 for a QPSK core, 4 and 4,050 for 16-NUC). Cell ``r`` of the block carries core bit ``b_j = v_(jR + r)``. The table must be a permutation.
 
+A channel at 5.5 Mcells/s is never held back while each codeword returns within 89,000 cycles of its block's last core LLR beat. A later codeword loses nothing, but ``cell_ready`` then falls until the block's cells are freed. ``dec_ready`` can also be low between the beats of a codeword, because each beat is written in masked pieces that each stay within one SRAM word, group and column. A codeword takes about 530 cycles.
+
 Reorder buffer
 ~~~~~~~~~~~~~~
 
@@ -284,7 +286,7 @@ Each layer has a merge with a two-beat skid buffer for each channel. The merge g
 Registers
 ~~~~~~~~~
 
-The AHB-Lite slave answers 32-bit accesses (``hsize`` = 2) at word addresses with OKAY. A write completes with zero wait states. A read takes one wait state. ``hreadyout`` is low in the first cycle of its data phase and high in the second, in which ``hrdata`` holds the read value. Any other size gets an ERROR response of two cycles, the first with ``hreadyout`` low. A read that gets ERROR has no further wait state. A transfer held after ``hresetn`` (section Resets) waits for the register file first, and a read then takes its wait state. Between reads ``hrdata`` keeps the value of the last read, and it is zero after ``hresetn``. Unmapped addresses read as zero and ignore writes. Channel ``c`` has the registers below at ``0x100 c`` plus the offset. Writes to the staging registers or the ``CTRL`` register of a channel while its apply is busy get an ERROR response and change nothing.
+The AHB-Lite slave answers 32-bit accesses (``hsize`` = 2) at word addresses with OKAY. A write completes with zero wait states. A read takes one wait state. ``hreadyout`` is low in the first cycle of its data phase and high in the second, in which ``hrdata`` holds the read value. Any other size gets an ERROR response of two cycles, the first with ``hreadyout`` low. A read that gets ERROR has no further wait state. A transfer held after ``hresetn`` (section Resets) waits for the register file first, and a read then takes its wait state. Between reads ``hrdata`` keeps the value of the last read, and it is zero after ``hresetn``. A read that gets ERROR leaves ``hrdata`` unchanged. Unmapped addresses read as zero and ignore writes. Channel ``c`` has the registers below at ``0x100 c`` plus the offset. Writes to the staging registers or the ``CTRL`` register of a channel while its apply is busy get an ERROR response and change nothing.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +302,7 @@ The AHB-Lite slave answers 32-bit accesses (``hsize`` = 2) at word addresses wit
    * - 0x000
      - ``STATUS``
      - R
-     - 0 apply busy, 1 applied, 2 mark error seen since the last apply
+     - 0 apply busy, 1 applied, 2 mark error seen since the last load
    * - 0x004
      - ``MODES``
      - RW
@@ -345,16 +347,16 @@ Staging registers reset to zero. Unused register bits read as zero.
 Apply
 ~~~~~
 
-Writing 1 to bit 0 of ``CTRL`` raises the apply request of the channel. The core side waits for ``cfg_ready`` from the partition, then copies words 0 to 21 to the partition, one a cycle, and takes the group order table and ``core_mod`` into the idle bank of the reorder. The copy starts at the first ``core_clk`` edge at which the synchronized request and ``cfg_ready`` are both high. Word ``k`` is on ``cfg_*`` after the ``(k+1)``-th edge from the start, and the load word after the 25th. If the synchronized request stays high from the start until the load word, which is three cycles after the last word, the core side writes the load word, marks the reorder bank loaded and raises the acknowledge, all on the same edge. Otherwise the copy is abandoned, no bank is loaded, and a later request starts again from word 0. When the request is seen low during the copy, the word selected at the edge before still reaches ``cfg_*``, and no further word follows. The request falls when the acknowledge is seen and the acknowledge falls when the request is seen low. ``STATUS`` bit 0 is high from the write until the acknowledge is seen low.
+Writing 1 to bit 0 of ``CTRL`` raises the apply request of the channel. The request is set at the end of the ``CTRL`` write and reaches the core side through two ``core_clk`` flops. The core side waits for ``cfg_ready`` from the partition, then copies words 0 to 21 to the partition, one a cycle, and takes the group order table and ``core_mod`` into the idle bank of the reorder. The copy starts at the first ``core_clk`` edge at which the synchronized request and ``cfg_ready`` are both high. Word ``k`` is on ``cfg_*`` after the ``(k+1)``-th edge from the start, and the load word after the 25th. If the synchronized request stays high from the start until the load word, which is three cycles after the last word, the core side writes the load word, marks the reorder bank loaded and raises the acknowledge, all on the same edge. Otherwise the copy is abandoned, no bank is loaded, and a later request starts again from word 0. When the request is seen low during the copy, the word selected at the edge before still reaches ``cfg_*``, and no further word follows. The request falls when the acknowledge is seen and the acknowledge falls when the request is seen low. ``STATUS`` bit 0 is high from the write until the acknowledge is seen low.
 
 Resets
 ~~~~~~
 
-``core_rst_n`` resets the whole core clock domain, so the time deinterleavers and the decoder are reset with it. A core reset alone empties all datapaths, the cell buffers, the bank queues and the reorder slots. It drops ready and valid on all core-domain ports and marks all channels as not applied with both banks empty. A request that is high when the core reset ends is served then. The staging registers keep their values.
+``core_rst_n`` resets the whole core clock domain, so the time deinterleavers and the decoder are reset with it. A core reset alone empties all datapaths, the cell buffers, the bank queues and the reorder slots. It drops ready and valid on all core-domain ports, marks all channels as not applied with both banks empty, and clears ``STATUS`` bit 2. A request that is high when the core reset ends is served then. The staging registers keep their values.
 
 ``hresetn`` resets the AHB slave and the staging registers, and drops all requests. The core domain keeps running on its applied banks. A copy in progress is abandoned.
 
-No port accepts a transfer while the logic behind it is in reset. An AHB transfer whose address phase is taken in the first cycle after ``hresetn`` rises, before the register file has left its synchronized reset, is held with ``hreadyout`` low and completed when the register file is out of reset. Both resets are asserted asynchronously, and each is released through a synchronizer in its domain. With ``test_mode`` low, all core-domain ports are idle until the third rising edge of ``core_clk`` after ``core_rst_n`` rises. That is the first edge at which the core logic runs, and ``dec_ready`` rises at that edge. In ``test_mode`` the synchronizers are bypassed.
+No port accepts a transfer while the logic behind it is in reset. An AHB transfer whose address phase is taken in the first cycle after ``hresetn`` rises, before the register file has left its synchronized reset, is held with ``hreadyout`` low for at most three cycles and then answered as usual. ``hresetn`` clears ``STATUS`` bit 0, and ``STATUS`` and ``CORE_STATE`` read their true values from the first access after it. Both resets are asserted asynchronously, and each is released through a synchronizer in its domain. With ``test_mode`` low, all core-domain ports are idle until the third rising edge of ``core_clk`` after ``core_rst_n`` rises. That is the first edge at which the core logic runs, and ``dec_ready`` rises at that edge. In ``test_mode`` the synchronizers are bypassed.
 
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -277,7 +277,7 @@ Clocks, resets and modes
      - 0.347 / 0.05 ns
    * - ``hclk``
      - ``hclk`` at the top
-     - 20 ns (50 MHz)
+     - 20 ns (50 MHz), and ``hclk`` may stop while no apply is busy
      - AHB slave and staging registers
      - 0.6 / 0.05 ns
 
