@@ -226,7 +226,7 @@ Every port of ``ldm_channel`` is registered at the pin, and its budgets are the 
 Hand-off views
 --------------
 
-The views below are built for ``ldm_channel`` and for ``ldm_top`` from the final databases by ``make handoff``, into ``build/handoff``. Its ``README.txt`` lists each file with its source, the script that made it, the commit and the date. The release 1.0 views come from commit 2eb1425 (runs P16 and T19).
+The views below are built for ``ldm_channel`` and for ``ldm_top`` from the final databases by ``make handoff``, into ``build/handoff``. Its ``README.txt`` lists each file with its source, the script that made it, the commit and the date. The views handed over are those of release 1.0, built from commit 2eb1425 (runs P16 and T19). In them the top's slow and fast Liberty views were characterised with the typical parasitics, so they are optimistic at slow and can hide hold at fast on the LLR outputs and the decoder input. The partition's views were characterised with each corner's own parasitics.
 
 .. list-table::
    :header-rows: 1

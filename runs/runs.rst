@@ -523,3 +523,36 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - 0 router violations, DRC and LVS clean
      - 916,740
      - `insertion pass <t26_insertion_pass.rst>`_
+   * - P20
+     - ldm_channel
+     - ``make signoff`` from a clean clone at commit 6ca79cd on a replaced, slower machine
+     - sign-off: SIGNOFF PASS (29 passed, the lock check among them); every figure that of run P16
+     - +0.292
+     - 0
+     - +0.032 (fast)
+     - 0
+     - 0 router violations, DRC and LVS clean
+     - 678,568
+     - `top views at their corners <t29_corner_views.rst>`_
+   * - T29
+     - ldm_top
+     - the same ``make signoff``
+     - routed clean with run T19's routed figures; stopped in the ECO stage
+     - -1.083 (routed)
+     - -16.275
+     - -0.052 (routed, fast)
+     - 0 after iterations
+     - 0 router violations
+     -
+     - `top views at their corners <t29_corner_views.rst>`_
+   * - T30
+     - ldm_top
+     - ``signoff run --only bench,goals`` at commit 6ca79cd with the goals row narrowed to the die area
+     - bench passed; throughput goal judged and met (12.83 cycles per cell), die area open under its row
+     -
+     -
+     -
+     -
+     -
+     -
+     - `top views at their corners <t29_corner_views.rst>`_

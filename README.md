@@ -6,15 +6,13 @@ Mouflon-SIC is the layered-division-multiplexing successive-cancellation demappe
 
 The routed block `ldm_top` of run T28 (commit 484a01f), Metal1 to Metal4 and the cell outlines: the four partitions along the north edge, each with its 2048x64 macros at its corners, and the south strip with the four 256x32 macros in two pairs 900 um apart about the clock entry.
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and scripts are those of commit 2eb1425, and after it only documents, run records and the wording of the pending list changed. One `make signoff NUM_CORES=6 ROUTE_THREADS=14` built commit 2eb1425 from a clean checkout on an empty build folder in 4 h 13 min (runs P16 and T19), and `make handoff` then built every hand-off view from that build. The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOFF PASS (28 passed). **The top is not signed off**: `signoff run signoff/ldm_top.toml` gives SIGNOFF OPEN (26 passed, open on clocks, electrical and goals), and `make signoff` fails on two of the project's own checks, flat timing (insertion and skew) and the floorplan check (the top's utilization). The top meets setup and hold at sign-off and flat in both modes and passes routing, DRC, LVS, IR drop and equivalence. The release goes out from this routed database, the best so far, with every open item listed below and in [signoff/pending](signoff/pending) with its figure and cause. The die goal cannot be met with the strip sized as it is (four attempts at 54% are on record), so the top will stay unsigned until the strip is rearranged.
+The latest complete build is one `make signoff NUM_CORES=6 ROUTE_THREADS=14` from a clean checkout on an empty build folder (runs P19 and T28, 4 h 52 min). It began at commit 6cc3daf, and the insertion pass of commit 484a01f, the only file that differs, was pulled into the clone before that stage began. The partition is signed off: `signoff run signoff/ldm_channel.toml` gives SIGNOFF PASS (29 passed), again at commit 6ca79cd (run P20). **The top is not signed off**: `signoff run signoff/ldm_top.toml` gives SIGNOFF OPEN on the die-area goal alone, with the other 29 checks passed, and of the project's own checks only the floorplan check fails, on the top's utilization (43.52% against its 43.5% ceiling). The top meets setup and hold at sign-off and flat in both modes, meets insertion and skew across both levels, and passes routing, DRC, LVS, IR drop and equivalence. The throughput goal is judged on its own and met (12.83 cycles per cell, run T30). The die goal cannot be met with the strip sized as it is (three attempts at 54% are on record), so the top stays unsigned until the strip is rearranged. Every open item is listed below and in [signoff/pending](signoff/pending) with its figure and cause.
 
-Since release 1.0, two changes to the top's closure pass were built from the same ECO database and both failed: a feed net on the clock layers ahead of each far clock sink group (run T20, [runs/t20_clock_feed.rst](runs/t20_clock_feed.rst)) and a drive buffer beside the driver on the signal layers (run T21, [runs/t21_drive_buffers.rst](runs/t21_drive_buffers.rst)). Commit 2e01652 restored the closure pass of release 1.0. A margin pass after the timing ECO then closed the capacitance pin (run T22), and a buffer at the registers of each slow clock leaf net closed clock pin slew but pushed one `hclk` port register out of its window (run T23, [runs/t22_margin_pass.rst](runs/t22_margin_pass.rst)). `make signoff` in one piece on a new machine rebuilt both levels from a clean checkout in 4 h 14 min and gave every figure of runs P16 and T23 again (runs P18 and T24). Since commit 71c8865 the margin pass moves the existing driver of each slow leaf net to its registers instead, fed from a net with buffer loads only, and adds no cell. Built from run T24's timing ECO database (run T25), the top's sign-off then meets every clock item and is open only on the die goal, and the latest top sink comes 55 ps earlier ([runs/t24_clean_build.rst](runs/t24_clean_build.rst)). The routed tree was still about 0.25 ns late as a whole, and an insertion pass after the margin pass now takes two buffers out of the shared root segment, pads the top's branches that are earlier than the partitions' earliest sink and takes padding out above the top's latest sinks (runs T26 and T27, [runs/t26_insertion_pass.rst](runs/t26_insertion_pass.rst)).
-
-`make signoff NUM_CORES=6 ROUTE_THREADS=14` in one piece from a clean checkout on an empty build folder then built both levels in 4 h 52 min (runs P19 and T28), beside the experiments of runs T26 and T27. It began at commit 6cc3daf, and the insertion pass of commit 484a01f, the only file that differs, was pulled into the clone before that stage began. The partition gives SIGNOFF PASS (29 passed). **The top is not signed off**: it gives SIGNOFF OPEN on the die goal alone, with the other 29 checks passed, and of the project's own checks only the floorplan check fails, on the top's utilization (43.52% against its 43.5% ceiling). Flat timing, insertion and skew across both levels are met ([runs/t26_insertion_pass.rst](runs/t26_insertion_pass.rst)). Commit 8737a2f, after it, changes only the rule by which the partition's GDS is streamed, to a content hash.
+The hand-off views are those of release 1.0, built by `make handoff` from commit 2eb1425 (runs P16 and T19), and their top slow and fast Liberty views were characterised with the typical parasitics. Since commit 6ca79cd the top's view step reads each corner's own parasitics, and the views will be rebuilt from the next complete build. The commits after run T28 change no layout. Commit 8737a2f streams the partition's GDS on a content hash, commit 6ca79cd makes the top's views read the corner parasitics, and the others change documents and the pending list.
 
 ## Targets and results
 
-Partition figures are from run P16, the release 1.0 build of commit 2eb1425 (`signoff` 1.6d), which runs P17, P18 and P19 repeated. Top figures are from run T28 (commit 484a01f, `make signoff` from a clean checkout) where the row names it, and otherwise from run T19, the release 1.0 build, whose stages up to the timing ECO run T28 repeated to the picosecond. A row may name an earlier run that neither build measured again. Bench figures are from the RTL of commit 5e4903b, which is the RTL of every run named here. Runs are recorded in [runs/runs.rst](runs/runs.rst), the release build in [runs/t19_release_build.rst](runs/t19_release_build.rst). Timing is with extracted parasitics, 5% OCV and the uncertainty, slow corner 1.08 V and 125 C for setup, every corner for hold.
+Partition figures are from run P16, the release 1.0 build of commit 2eb1425 (`signoff` 1.6d), which runs P17 to P20 repeated. Top figures are from run T28 (commit 484a01f, `make signoff` from a clean checkout) where the row names it, and otherwise from run T19, the release 1.0 build, whose stages up to the timing ECO run T28 repeated to the picosecond. A row may name an earlier run that neither build measured again. Bench figures are from the RTL of commit 5e4903b, which is the RTL of every run named here. Runs are recorded in [runs/runs.rst](runs/runs.rst), the release build in [runs/t19_release_build.rst](runs/t19_release_build.rst). Timing is with extracted parasitics, 5% OCV and the uncertainty, slow corner 1.08 V and 125 C for setup, every corner for hold.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -50,14 +48,14 @@ Partition figures are from run P16, the release 1.0 build of commit 2eb1425 (`si
 ## Open
 
 - The top is not signed off. Every failing check stands in [signoff/pending](signoff/pending) with its figure.
-- The top's strip is sized for 43% against 54%. Four attempts at 54% are on record (T4, T8, T12), and the die-area goal is missed with it. After the timing ECO, the margin pass and the insertion pass the placement is 43.52% full, just over the half point above its sizing that the floorplan check allows (run T28).
+- The top's strip is sized for 43% against 54%. Three attempts at 54% are on record (T4, T8, T12), and the die-area goal is missed with it. After the timing ECO, the margin pass and the insertion pass the placement is 43.52% full, just over the half point above its sizing that the floorplan check allows (run T28).
 - The closure pass and the timing ECO each route about 1,000 to 3,400 nets again. A first version of the timing ECO padded the `hclk` branches with 329 buffers among the staging registers, and its detailed routing stalled at about 120 shorts (run T18).
-- In the release build the sign-off runs found no locked limits beside the clone, so their lock check was not applicable. The same configurations pass the lock check in this repository and in CI (`signoff run --only lock`).
 - The top's mutants pass at exactly the bar (26 of 30). Survivor "top 25" in a cancel unit's stall condition meets a directed stall phase of the bench and still survives, because no rule of the specification tells its later tuple entry apart ([runs/m1_mutants.rst](runs/m1_mutants.rst)).
 - The scan shift simulation runs without delays. Since commit 0306da5 it also checks every flop's place in its chain against the listing, and the bad input `tests/cases/scan_shift/swapped_flops.case` fails it. That version has passed on the final netlists of runs P17, T23, P19 and T28.
 - Sign-off compares the synthesized netlists with the RTL only with `scan_en` at 0, and in the partition 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P16), 64 in run P17 from the same RTL and scripts on a slower machine. The final netlists are proved equal to the synthesized ones.
 - The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
-- `make handoff` built every hand-off view from the databases of runs P19 and T28 in their clone (commit 484a01f), but the views handed over are still those of release 1.0. Hold at fast is +0.003 ns at sign-off on a staging scan hop, clock pin slew 147 ps against 150 and the skew with the derates 0.663 ns against 0.7 (run T28), all thin. Run T28 changed one file between its first stage and its insertion pass (see above), so the clean build has not run at one commit from start to end.
+- The handed-over views are release 1.0's, whose top slow and fast Liberty views were characterised with the typical parasitics, optimistic at slow and hiding hold at fast on the LLR outputs and the decoder input. A build of commit 6ca79cd (runs P20 and T29) signed off the partition, routed the top with run T19's figures and was stopped in the top's ECO stage, so the top's views at their corners have not been built or measured. No build with the insertion pass has yet run at one commit from start to end.
+- Hold at fast is +0.003 ns at sign-off on a staging scan hop, clock pin slew 147 ps against 150 and the skew with the derates 0.663 ns against 0.7 (run T28), all thin. After routing the western half of the H-tree is 0.18 ns slower than the eastern half, and the closure pass pads the eastern partition pins to match instead of mending the western wire.
 - The two demappers have about 20 lines of the same shape, the insertion pass's bypass of a buffer repeats eight lines of the closure pass's padding trim, and the partition's ECO still routes globally in full.
 
 ## Layout of the repository
