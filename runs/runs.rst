@@ -537,7 +537,7 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
    * - T29
      - ldm_top
      - the same ``make signoff``
-     - routed clean with run T19's routed figures; stopped in the ECO stage
+     - routed clean, and the ECO stage ended, with run T19's figures; stopped in the closure pass
      - -1.083 (routed)
      - -16.275
      - -0.052 (routed, fast)

@@ -27,7 +27,12 @@ The top (run T29) routed clean and gave the routed figures of runs T17 to T19 to
     routed, corner slow: setup wns -1.083 tns -16.275 hold wns 0.097 tns 0.000
     routed, corner fast: setup wns 3.882 tns 0.000 hold wns -0.052 tns -0.053
 
-The build was stopped in the top's ECO stage, so the top has no final database yet. Not measured: the top's views at their corners, and the slow and fast values of an LLR output arc and a ``dec_data`` setup arc before and after the change. The views handed over are still those of release 1.0.
+The ECO stage (23:41 to 00:58) also repeated run T19::
+
+    eco, func_slow: setup wns -0.225 hold wns 0.174
+    eco, func_fast: setup wns 3.772 hold wns 0.043
+
+The build was stopped in the top's closure pass, so the top has no final database yet. Not measured: the top's views at their corners, and the slow and fast values of an LLR output arc and a ``dec_data`` setup arc before and after the change. The views handed over are still those of release 1.0.
 
 Run T30
 -------

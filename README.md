@@ -54,7 +54,7 @@ Partition figures are from run P16, the release 1.0 build of commit 2eb1425 (`si
 - The scan shift simulation runs without delays. Since commit 0306da5 it also checks every flop's place in its chain against the listing, and the bad input `tests/cases/scan_shift/swapped_flops.case` fails it. That version has passed on the final netlists of runs P17, T23, P19 and T28.
 - Sign-off compares the synthesized netlists with the RTL only with `scan_en` at 0, and in the partition 6 of 12,124 compare points rest on 20,000 random cycles rather than a proof (run P16), 64 in run P17 from the same RTL and scripts on a slower machine. The final netlists are proved equal to the synthesized ones.
 - The top's DRC leaves out the kit's extra rules, as a release run of over 10,000 cells does ([decks] in `signoff/ldm_top.toml`).
-- The handed-over views are release 1.0's, whose top slow and fast Liberty views were characterised with the typical parasitics, optimistic at slow and hiding hold at fast on the LLR outputs and the decoder input. A build of commit 6ca79cd (runs P20 and T29) signed off the partition, routed the top with run T19's figures and was stopped in the top's ECO stage, so the top's views at their corners have not been built or measured. No build with the insertion pass has yet run at one commit from start to end.
+- The handed-over views are release 1.0's, whose top slow and fast Liberty views were characterised with the typical parasitics, optimistic at slow and hiding hold at fast on the LLR outputs and the decoder input. A build of commit 6ca79cd (runs P20 and T29) signed off the partition, routed the top and ran its ECO stage with run T19's figures, and was stopped in the top's closure pass, so the top's views at their corners have not been built or measured. No build with the insertion pass has yet run at one commit from start to end.
 - Hold at fast is +0.003 ns at sign-off on a staging scan hop, clock pin slew 147 ps against 150 and the skew with the derates 0.663 ns against 0.7 (run T28), all thin. After routing the western half of the H-tree is 0.18 ns slower than the eastern half, and the closure pass pads the eastern partition pins to match instead of mending the western wire.
 - The two demappers have about 20 lines of the same shape, the insertion pass's bypass of a buffer repeats eight lines of the closure pass's padding trim, and the partition's ECO still routes globally in full.
 
