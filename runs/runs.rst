@@ -536,14 +536,14 @@ Each row is one run of a flow or a testbench that decided something. Timing is a
      - `top views at their corners <t29_corner_views.rst>`_
    * - T29
      - ldm_top
-     - the same ``make signoff``
-     - routed clean, and the ECO stage ended, with run T19's figures; stopped in the closure pass
-     - -1.083 (routed)
-     - -16.275
-     - -0.052 (routed, fast)
+     - the same ``make signoff``, stopped once in the closure pass and resumed from its saved stages with no file changed, then ``make handoff``
+     - sign-off: SIGNOFF OPEN on the die goal alone (29 passed), every figure of run T28; ``make signoff`` failed on the floorplan check alone (43.52%); views written at their corners and handed over
+     - +0.019 (sign-off)
+     - 0
+     - +0.003 (sign-off, fast; +0.050 slow)
      - 0 after iterations
-     - 0 router violations
-     -
+     - 0 router violations, DRC and LVS clean
+     - 916,740
      - `top views at their corners <t29_corner_views.rst>`_
    * - T30
      - ldm_top
