@@ -32,13 +32,15 @@ The ECO stage (23:41 to 00:58) also repeated run T19::
     eco, func_slow: setup wns -0.225 hold wns 0.174
     eco, func_fast: setup wns 3.772 hold wns 0.043
 
-The build was stopped in the top's closure pass at 01:01. ``make signoff NUM_CORES=6 ROUTE_THREADS=14`` and then ``make handoff`` ran again in the same clone, with no file changed. Every stage up to the ECO stage was found unchanged by its content hash, so the build went on from the closure pass (01:24) and ended at 05:02. The later stages gave run T28's figures again::
+The build was stopped in the top's closure pass at 01:01. ``make signoff NUM_CORES=6 ROUTE_THREADS=14`` and then ``make handoff`` ran again in the same clone, with no file changed. Every stage up to the ECO stage was found unchanged by its content hash, so the build went on from the closure pass (01:24) and ended at 05:02. The closure pass and the timing ECO gave the figures of runs T18 and T19, and the insertion pass those of run T27::
 
     closure, func_slow: setup wns 0.014 hold wns 0.012
     timing_eco, func_slow: setup wns 0.011 hold wns 0.053
     timing_eco, func_fast: setup wns 3.795 hold wns 0.017
     margin, func_fast: setup wns 3.794 hold wns 0.003
-    insertion: partition sinks 4.702 4.812 4.935 ns, top sinks 4.653 5.091 ns at slow
+    insertion: 17 padding buffers added ahead of 95 early sinks
+    insertion, func_slow: setup wns 0.019 hold wns 0.050
+    insertion, func_fast: setup wns 3.805 hold wns 0.003
 
 Sign-off of the top gave run T28's verdict and figures::
 
